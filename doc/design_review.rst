@@ -1,0 +1,99 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan and their cover
+.. ----------------------------------------------------------------------------
+
+==================
+RXDF design review
+==================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work by
+reviewers who had no part in it. They worked concrete cases through it by hand
+and reported only faults they could show. A second reading of the plan and
+the requirements added the cases C1 to C3. The plan was changed as each fix
+says. The cover column names the bench run (``+test=NAME``), flow run or
+script that shows the case, and section 3 gives the state of each.
+
+2. Findings
+===========
+
+The findings and their fixes are listed below.
+
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| ID  | Severity | Failing case                              | Fix                                       | Cover                                     |
++=====+==========+===========================================+===========================================+===========================================+
+| R1  | serious  | At the OTUC4 line rate the buffer loses   | col_valid may fall inside a frame.        | bench linerate (gaps checked against the  |
+|     |          | about 170 words during a 956-word read    | col_avail added. The 7-cycle bound holds  | model), workload (otuc4_frame_cycles),    |
+|     |          | against 128 of depth, so a frame cannot   | for requests made with col_avail high,    | the 7-cycle assertion in every run        |
+|     |          | be delivered gap-free.                    | and 956 in 956 while the decoder supplies |                                           |
+|     |          |                                           | at least 512 Gb/s of information.         |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R2  | moderate | Holding one group before the request     | Two groups are held before col_avail      | bench rates (all six rate changes,        |
+|     |          | leaves two empty cycles after each frame  | rises, and the captured request feeds the | gap-free output asserted)                 |
+|     |          | start.                                    | read decision.                            |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R3  | moderate | The stall figure counted stalls that the  | Multi-pass words and headroom stalls are  | bench workload (input_stall_cycles = 0)   |
+|     |          | pipeline causes by design.                | excluded from input_stall_cycles.         |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R4  | moderate | A one-cycle clk_dsp strobe can fall       | dsp events are counted in clk_dsp. cfg    | bench regs (events on both phases,        |
+|     |          | between two clk_cfg edges, and a clk_cfg  | strobes are qualified so each acts once.  | back to back, CLEAR once)                 |
+|     |          | strobe acts twice in clk_dsp.             |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R5  | moderate | A queue entry pushed at tlast deadlocks,  | The entry is pushed with the descriptor   | bench linerate (late framer, buffer full  |
+|     |          | since every frame is longer than the      | beat. The outcome is a separate event.    | before the first read)                    |
+|     |          | buffer.                                   |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R6  | serious  | With asynchronous assertion a port stays  | Resets are sampled by their synchronizer, | bench reset_dsp, reset_otn, reset_cfg     |
+|     |          | ready for one edge after its reset, and   | and port handshake registers clear one    | (no handshake in reset, access in the     |
+|     |          | the peer counts a transfer that is lost.  | edge before the logic.                    | first cycle after)                        |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R7  | serious  | A one-sided reset clears a pointer while  | The reset raises a flush. Pointers clear  | bench reset_dsp, reset_otn; the sync      |
+|     |          | the other side still reads it, and a      | only after both sides stop, and neither   | variant with a random extra cycle per bit |
+|     |          | stale partial Gray value reads as 255     | side moves until both have seen zero.     | (make test-sync)                          |
+|     |          | words.                                    |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R8  | moderate | A toggle transfer loses a one-sided reset | The end of each reset counts as an event  | bench reset_cfg (otn reset after one and  |
+|     |          | after an even number of writes.           | on both sides.                            | after two writes, cfg reset alone)        |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R9  | moderate | With scan_en held at 1 the timer passes   | The flow times one SDC with scan_en and   | signoff slack in mode shift at FF         |
+|     |          | no edge through an ICG, so hold into      | test_mode free. Case analysis is applied  |                                           |
+|     |          | gated banks is never repaired.            | only in the sign-off modes.               |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R10 | serious  | A full mux at each column output bit      | Two-level interleave onto one 512-bit OR  | global route of the placement with no     |
+|     |          | needs about 2,030 wires across the east   | bus, about 800 wires a cut.               | overflow in the east zone, congestion     |
+|     |          | zone against 1,860 tracks.                |                                           | picture committed                         |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R11 | serious  | The far sinks lie about 306 um from the   | LVT logic, LVT or SLVT tree cells, an M7  | first clock tree run (insertion and skew  |
+|     |          | clock pins, and an RVT tree exceeds the   | trunk, east-end offsets early.            | script), placed setup at SS               |
+|     |          | 350 ps insertion limit.                   |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R12 | moderate | Adding 2.5 mW a macro on top of its       | The drop is judged on the Liberty power,  | signoff ir at the first full pass         |
+|     |          | Liberty power double counts, and a grid   | and the macro grid is sized for about     |                                           |
+|     |          | for 3.6 mA a bank drops 15 mV at 9 mA.    | 9 mA a bank.                              |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R13 | moderate | The cell area estimate was too small, so  | 0.365 um2 a scan flop and 0.12 um2 other  | scripts/check_floorplan.tcl at the first  |
+|     |          | the planned core would start near 60%.    | cells. 52% is defined on the netlist at   | placement                                 |
+|     |          |                                           | the start of placement, scan flops in.    |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| C1  | serious  | After a flush the writer clears, sees the | Phase 3 (seen) before phase 4 (run): no   | bench reset_dsp, reset_otn; make          |
+|     |          | reader's zero and pushes at once, so its  | side moves a pointer until the other has  | test-sync                                 |
+|     |          | zero lasts 888.8 ps and a 1000 ps sampler |  seen its zero.                           |                                           |
+|     |          | can miss it and wait for ever.            |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| C2  | serious  | A dsp reset in mid-frame leaves the       | The otn side completes an accepted column | bench reset_dsp (zero completion and      |
+|     |          | framer waiting for the rest of the frame  | frame with zero words to its 239n words   | FRAMES_ZEROED)                            |
+|     |          | and the deframer waiting for col_req.     | and col_eof, and counts it.               |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| C3  | serious  | An otn reset just after frame N+1's       | Every frame whose descriptor was accepted | bench reset_otn (flush at a frame         |
+|     |          | descriptor was queued erases its entry,   | before the flush ended is discarded at    | boundary)                                 |
+|     |          | yet N+1 is written, so the buffer fills   | the input to its end.                     |                                           |
+|     |          | and the block hangs.                      |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+
+3. State
+========
+
+The state of each cover is recorded in section 3 of the run records
+(runs/README.rst), which names the run that showed it.

@@ -1,0 +1,431 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, registers and behaviour seen at the boundary
+.. ----------------------------------------------------------------------------
+
+============================
+RXDF interface and behaviour
+============================
+
+1. Overview
+===========
+
+RXDF receives decoded frames from the soft-decision FEC decoder on a 512-bit
+AXI4-Stream in clk_dsp, removes the shortened and pad positions of each frame,
+buffers the information bits across to clk_otn, and delivers each OTUCn frame
+byte-interleaved on a 512-bit column port that the OTN framer pulls with a
+request. Registers are on a 32-bit AXI4-Lite slave in clk_cfg. This document
+states what is seen at the ports and registers, fully enough to verify the
+block from. Sizes are given for the default NUM_REMOVAL_STAGES = 4, written K.
+
+2. Ports
+========
+
+The block has the ports below. Every input of the decoder stream, the column
+port and AXI4-Lite is sampled by a register next to its pin, and every output
+of these interfaces comes straight from a register.
+
++---------------------+-----+-------+---------+--------------------------------------------+
+| Port                | Dir | Width | Clock   | Function                                   |
++=====================+=====+=======+=========+============================================+
+| clk_dsp             | in  | 1     |         | 1.125 GHz, decoder side                    |
++---------------------+-----+-------+---------+--------------------------------------------+
+| clk_otn             | in  | 1     |         | 1.0 GHz, framer side, asynchronous         |
++---------------------+-----+-------+---------+--------------------------------------------+
+| clk_cfg             | in  | 1     |         | 562.5 MHz, 1:2 and edge-aligned to clk_dsp |
++---------------------+-----+-------+---------+--------------------------------------------+
+| rst_dsp_n           | in  | 1     | async   | reset of the clk_dsp domain, active low    |
++---------------------+-----+-------+---------+--------------------------------------------+
+| rst_otn_n           | in  | 1     | async   | reset of the clk_otn domain, active low    |
++---------------------+-----+-------+---------+--------------------------------------------+
+| rst_cfg_n           | in  | 1     | async   | reset of the clk_cfg domain, active low    |
++---------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tdata        | in  | 512   | clk_dsp | stream data                                |
++---------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tvalid       | in  | 1     | clk_dsp | stream valid                               |
++---------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tready       | out | 1     | clk_dsp | stream ready                               |
++---------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tlast        | in  | 1     | clk_dsp | last word of a frame                       |
++---------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tuser        | in  | 1     | clk_dsp | descriptor beat                            |
++---------------------+-----+-------+---------+--------------------------------------------+
+| col_data            | out | 512   | clk_otn | column word                                |
++---------------------+-----+-------+---------+--------------------------------------------+
+| col_valid           | out | 1     | clk_otn | col_data holds a column word               |
++---------------------+-----+-------+---------+--------------------------------------------+
+| col_sof             | out | 1     | clk_otn | first column word of a frame               |
++---------------------+-----+-------+---------+--------------------------------------------+
+| col_eof             | out | 1     | clk_otn | last column word of a frame                |
++---------------------+-----+-------+---------+--------------------------------------------+
+| col_otucn           | out | 3     | clk_otn | n of the frame being delivered or offered  |
++---------------------+-----+-------+---------+--------------------------------------------+
+| col_avail           | out | 1     | clk_otn | a frame is ready to start                  |
++---------------------+-----+-------+---------+--------------------------------------------+
+| col_req             | in  | 1     | clk_otn | frame-start request                        |
++---------------------+-----+-------+---------+--------------------------------------------+
+| s_axil_aw*, w*, b*  |     |       | clk_cfg | AXI4-Lite write channels, 12-bit address   |
++---------------------+-----+-------+---------+--------------------------------------------+
+| s_axil_ar*, r*      |     |       | clk_cfg | AXI4-Lite read channels                    |
++---------------------+-----+-------+---------+--------------------------------------------+
+| irq                 | out | 1     | clk_cfg | interrupt, active high level               |
++---------------------+-----+-------+---------+--------------------------------------------+
+| scan_en             | in  | 1     | all     | scan shift enable                          |
++---------------------+-----+-------+---------+--------------------------------------------+
+| test_mode           | in  | 1     | all     | holds internal resets released             |
++---------------------+-----+-------+---------+--------------------------------------------+
+| scan_in, scan_out   | i/o | 16    | all     | scan chains                                |
++---------------------+-----+-------+---------+--------------------------------------------+
+
+AXI4-Lite uses awaddr[11:0], awvalid, awready, wdata[31:0], wstrb[3:0],
+wvalid, wready, bresp[1:0], bvalid, bready, araddr[11:0], arvalid, arready,
+rdata[31:0], rresp[1:0], rvalid and rready, all with the s_axil\_ prefix. There
+are no protection signals.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+clk_dsp and clk_cfg come from one PLL, and every rising edge of clk_cfg
+coincides with a rising edge of clk_dsp. clk_otn is unrelated to both. The
+clocks must run while their reset is asserted.
+
+3.2 Resets
+----------
+
+Each reset pin is sampled by a three-stage synchronizer in its own domain.
+The domain's logic enters and leaves reset three rising edges after the pin
+changes. The handshake registers of the domain's ports (s_axis_tready,
+s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid,
+col_valid, col_avail, col_sof, col_eof) are cleared one edge earlier and leave
+reset with the logic. No port accepts or delivers a transfer while the logic
+behind it is in reset. A reset must be held low for at least four cycles of
+its clock. In test mode (test_mode = 1) the internal resets are held released.
+
+The table below gives what a reset of one domain alone does.
+
++-----------+---------------------------------------------------------------------+
+| Reset     | Effect                                                              |
++===========+=====================================================================+
+| rst_dsp_n | s_axis_tready is 0 during reset. The dsp side's counters, sticky    |
+|           | interrupt bits and pipeline are cleared. The elastic buffer and the |
+|           | descriptor queue are flushed (section 7). After the reset the input |
+|           | discards body words until the next descriptor beat. The column side |
+|           | completes a frame that it has started with zero words (section 6.4).|
++-----------+---------------------------------------------------------------------+
+| rst_otn_n | col_valid, col_sof, col_eof, col_avail and col_otucn are 0 during   |
+|           | reset. A column frame in progress ends without col_eof: the framer  |
+|           | shares this reset and discards its partial frame. The buffer and    |
+|           | queue are flushed (section 7), and the dsp side discards every frame|
+|           | whose descriptor it accepted before the flush ends.                 |
++-----------+---------------------------------------------------------------------+
+| rst_cfg_n | AXI4-Lite accepts nothing during reset. CTRL and IRQ_ENABLE return  |
+|           | to their reset values, which take effect on the dsp side at once and|
+|           | on the otn side within 40 clk_cfg cycles. Counters and the dsp and  |
+|           | otn sticky bits belong to their own domains and keep their values.  |
++-----------+---------------------------------------------------------------------+
+
+4. Decoder stream
+=================
+
+4.1 Frame format
+----------------
+
+Each frame starts with one descriptor beat (s_axis_tuser = 1) and continues
+with body words (s_axis_tuser = 0). s_axis_tlast marks the last body word. The
+descriptor beat carries the fields below; the other bits are ignored.
+
++----------------+-------+-----------------------------+--------------+
+| Field          | Bits  | Meaning                     | Valid range  |
++================+=======+=============================+==============+
+| I              | 15:0  | information bits per block  | 32 to 65,535 |
++----------------+-------+-----------------------------+--------------+
+| S              | 31:16 | shortened positions a block | 0 to 65,535  |
++----------------+-------+-----------------------------+--------------+
+| P              | 47:32 | pad positions a block       | 0 to 65,535  |
++----------------+-------+-----------------------------+--------------+
+| n              | 50:48 | OTUCn size                  | 2, 3 or 4    |
++----------------+-------+-----------------------------+--------------+
+
+The body is a sequence of positions numbered from 0. Position p is bit
+(p mod 512) of body word floor(p / 512), so bit 0 comes first. The positions
+form blocks of B = S + I + P positions: in each block the first S positions
+are shortened, the next I carry information and the last P are pad. The frame
+carries exactly n x 122,368 information bits (239n words of 512 bits). The
+last block is cut after its last information bit, and the positions of the
+last body word beyond that bit are ignored. A well-formed frame therefore has
+ceil(L / 512) body words, where L is the position of its last information bit
+plus one, and s_axis_tlast on the last of them.
+
+The information bits are packed in order: information bit q of the frame is
+bit (q mod 512) of buffered word floor(q / 512). Word w of the frame belongs
+to OTUC instance w mod n.
+
+4.2 Throughput and the pass rule
+--------------------------------
+
+A fill run of a body word is a maximal group of consecutive shortened or pad
+positions in that word that has at least one information position of the same
+word above it. Fill positions at the top of a word, and the positions after
+the frame's last information bit, form no run. A body word with r runs stays
+in the input slice for max(1, ceil(r / K)) cycles, one pass for each K runs.
+The descriptor beat takes one cycle. Frames follow each other with no idle
+cycle.
+
+The input accepts one word in every cycle in which s_axis_tvalid is high,
+except while:
+
+- the word before it needs more than one pass,
+- the write side's free count is at or below the headroom H = K + 8 words
+  (12 at K = 4), where the free count is 128 less the words written and not
+  yet known to be read,
+- a frame is padded (section 4.3),
+- the descriptor beat waits for a flush to end, for a free queue entry, or
+  for CTRL.RX_ENABLE,
+- the dsp domain is in reset.
+
+No word is lost or repeated at a rate change. A rate change takes effect with
+the descriptor beat of the next frame.
+
+4.3 Errors
+----------
+
+The table below gives the outcome of each malformed input. Every case is
+counted (section 8.3) and sets its interrupt bit.
+
++-----------------------------+-----------------------------------------------------------+
+| Case                        | Outcome                                                   |
++=============================+===========================================================+
+| Descriptor out of range     | The frame is discarded: the beat and every body word up   |
+| (I < 32, or n not 2, 3, 4)  | to the next descriptor beat. No queue entry is made.      |
+|                             | DESC_ERRORS counts it.                                    |
++-----------------------------+-----------------------------------------------------------+
+| Early tlast (tlast before   | The frame is completed with zero information bits to its  |
+| the frame's last            | 239n words. s_axis_tready is 0 while the pad words are    |
+| information bit, also on    | made, one per cycle. FRAMES_PADDED counts it.             |
+| the descriptor beat)        |                                                           |
++-----------------------------+-----------------------------------------------------------+
+| Late tlast (no tlast on the | The rest of that word and the body words after it, up to |
+| word holding the last       | and including tlast, are discarded. A descriptor beat     |
+| information bit)            | among them starts the next frame. FRAMES_TRUNCATED counts |
+|                             | the frame, WORDS_DISCARDED the extra words.               |
++-----------------------------+-----------------------------------------------------------+
+| Missing descriptor (body    | The body words are discarded up to the next descriptor    |
+| word where a descriptor     | beat. WORDS_DISCARDED counts them.                        |
+| beat is expected)           |                                                           |
++-----------------------------+-----------------------------------------------------------+
+| Repeated descriptor (beat   | The current frame ends as after an early tlast on the     |
+| with tuser = 1 before the   | previous word, and is padded and counted so. The beat is  |
+| frame's last information    | then taken as the next frame's descriptor.                |
+| bit)                        |                                                           |
++-----------------------------+-----------------------------------------------------------+
+| Buffer full                 | s_axis_tready falls (section 4.2). Nothing is lost.       |
++-----------------------------+-----------------------------------------------------------+
+| Buffer empty                | col_valid falls within the frame (section 6.3).           |
++-----------------------------+-----------------------------------------------------------+
+
+A descriptor beat is expected after reset, after a flush, and after the word
+that completes a frame (with or without tlast). tlast on a word that is
+discarded has no further effect.
+
+5. Elastic buffer and queue
+===========================
+
+The buffer holds 128 words of 512 bits. A frame's queue entry (its
+descriptor, start address, expected length 239n and an 8-bit sequence number)
+is written when its descriptor beat is accepted, because every frame is longer
+than the buffer and reading must start before the frame ends. The queue holds
+64 entries. Every accepted frame writes exactly 239n words, padded or
+truncated as section 4.3 says, so frames follow each other in the buffer with
+no gap. The first frame after reset or a flush starts at address 0.
+
+6. Column port
+==============
+
+6.1 Column words
+----------------
+
+The rebuilder takes each group of n consecutive buffered words of a frame
+(words kn to kn + n - 1, k = 0 to 238) and emits n column words. Byte b of a
+word is bits 8b + 7 to 8b. Byte j of column word m (m = 0 to n - 1) of a group
+is byte floor((64m + j) / n) of the group's word (64m + j) mod n. col_data is
+0 while col_valid is 0.
+
+6.2 Request and availability
+----------------------------
+
+col_avail is 1 while the first two groups of the next frame are held, CTRL.COL_ENABLE
+is 1, and no frame is being delivered or waiting to start. col_otucn shows n
+of that frame while col_avail is 1, and n of the frame being delivered from its
+first word to its last. Otherwise it is 0.
+
+col_req is a request for one frame. It is accepted in a cycle in which col_req
+and col_avail are both 1. col_avail is then 0 from the next cycle until that
+frame has ended. The first column word, with col_sof, appears within 7 clk_otn
+cycles of the cycle in which the request was accepted. A col_req in a cycle
+with col_avail at 0 (too early, or repeated within a frame) is ignored and
+counted in REQ_IGNORED. A late request is served when it comes: the frame
+waits with col_avail at 1.
+
+6.3 Delivery
+------------
+
+A frame is 239n column words. col_sof is 1 with the first and col_eof with
+the last. col_valid may fall within a frame only while the buffer holds no
+word of it. The frame's words are delivered one per cycle whenever the decoder
+supplies at least 512 Gb/s of information, so an OTUC4 frame takes 956 cycles
+from its first to its last column word. Between frames col_valid is 0.
+
+6.4 Frames cut by a dsp reset
+-----------------------------
+
+When a flush caused by a dsp reset (section 7) reaches the otn side, a column
+frame that has been accepted is completed. From the cycle in which the otn
+side stops (phase 1 of section 7) its remaining column words are 0, one per
+cycle, and the last carries col_eof. Words delivered before that are the
+frame's own. The frame is counted in
+FRAMES_ZEROED. Frames that are held but not requested are discarded, and
+col_avail falls.
+
+7. Flush
+========
+
+A reset of the dsp or the otn domain alone flushes the buffer and the queue in
+a fixed order, so that neither side acts on the other's pointers while they
+change. The two sides step together through four phases, each exchanged
+through synchronizers as a two-bit Gray code:
+
+1. Stop. The side whose reset ends, or that sees the other side stop, stops
+   writing or reading and drops its frame in flight. Pointers keep their
+   values.
+2. Clear. Once both sides have stopped, each clears its pointers to 0.
+3. Seen. Each side waits until its synchronized copy of every pointer of the
+   other side reads 0.
+4. Run. Each side resumes once the other side has reached phase 3 or later,
+   so that both have seen the other's zero before any pointer moves.
+
+A side never moves more than one phase ahead of the other. A reset that comes
+during a flush starts it again. A flush takes at most 64 cycles of the slower
+clock after the reset ends. While it lasts the dsp side accepts body words only
+to discard them, and holds descriptor beats; STATUS shows it. After it, the
+first accepted descriptor starts a frame at address 0. Frames whose descriptor
+was accepted before the flush ended are discarded to their end and counted in
+FRAMES_DROPPED.
+
+8. Registers
+============
+
+8.1 Access
+----------
+
+Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored. A
+write is accepted when both the write address and the write data have been
+seen: awready and wready are then 1 together for one cycle, and bvalid
+follows and stays until bready. A read is accepted with arready for one cycle,
+and rvalid with the data follows and stays until rready. One write and one
+read may be outstanding together, and they do not wait for each other. If a
+read and a write to one register are accepted in the same cycle, the read
+returns the value from before the write. wstrb selects the bytes written.
+An address outside the map gives SLVERR and reads 0. Reserved bits read 0.
+
+8.2 Map
+-------
+
+The registers are listed below.
+
++---------+-------------+--------+---------------------------------------------------+
+| Offset  | Name        | Access | Fields                                            |
++=========+=============+========+===================================================+
+| 0x000   | ID          | RO     | 0x5258_4446                                       |
++---------+-------------+--------+---------------------------------------------------+
+| 0x004   | CTRL        | RW     | [0] RX_ENABLE (reset 1), [1] COL_ENABLE (reset 1) |
++---------+-------------+--------+---------------------------------------------------+
+| 0x008   | STATUS      | RO     | [0] DSP_FLUSH, [1] OTN_FLUSH, [2] COL_AVAIL,      |
+|         |             |        | [3] COL_ACTIVE, [15:8] BUFFER_LEVEL               |
++---------+-------------+--------+---------------------------------------------------+
+| 0x00C   | IRQ_STATUS  | RW1C   | sticky bits, section 8.4                          |
++---------+-------------+--------+---------------------------------------------------+
+| 0x010   | IRQ_ENABLE  | RW     | one enable per IRQ_STATUS bit, reset 0            |
++---------+-------------+--------+---------------------------------------------------+
+| 0x014   | CLEAR       | WO     | [0] clears the dsp counters, [1] the otn counters |
++---------+-------------+--------+---------------------------------------------------+
+| 0x020   | FRAMES_IN   | RO     | descriptors accepted in range (dsp)               |
++---------+-------------+--------+---------------------------------------------------+
+| 0x024   | FRAMES_PADDED | RO   | frames completed with pad words (dsp)             |
++---------+-------------+--------+---------------------------------------------------+
+| 0x028   | FRAMES_TRUNCATED | RO | frames cut at their last information bit (dsp)   |
++---------+-------------+--------+---------------------------------------------------+
+| 0x02C   | DESC_ERRORS | RO     | descriptors out of range (dsp)                    |
++---------+-------------+--------+---------------------------------------------------+
+| 0x030   | WORDS_DISCARDED | RO | body words discarded (dsp)                        |
++---------+-------------+--------+---------------------------------------------------+
+| 0x034   | FRAMES_DROPPED | RO  | frames discarded by a flush (dsp)                 |
++---------+-------------+--------+---------------------------------------------------+
+| 0x038   | LAST_DESC0  | RO     | [15:0] I, [31:16] S of the last accepted frame    |
++---------+-------------+--------+---------------------------------------------------+
+| 0x03C   | LAST_DESC1  | RO     | [15:0] P, [18:16] n of the last accepted frame    |
++---------+-------------+--------+---------------------------------------------------+
+| 0x040   | FRAMES_OUT  | RO     | column frames ended with col_eof (otn)            |
++---------+-------------+--------+---------------------------------------------------+
+| 0x044   | FRAMES_ZEROED | RO   | column frames completed with zeros (otn)          |
++---------+-------------+--------+---------------------------------------------------+
+| 0x048   | REQ_IGNORED | RO     | requests ignored (otn)                            |
++---------+-------------+--------+---------------------------------------------------+
+
+Counters are 32 bits wide and wrap. The dsp counters are read from clk_dsp
+registers directly, because the two clocks are synchronous. The otn counters
+and status bits reach the register file as a held word with a synchronized
+toggle, and a change on the otn side shows within 40 clk_cfg cycles.
+BUFFER_LEVEL is the write side's count of words written and not yet known to
+be read.
+
+8.3 Counting and clearing
+-------------------------
+
+Events of the dsp domain are counted in clk_dsp, so an event in either
+clk_dsp cycle of a clk_cfg period is counted. A write to CLEAR acts exactly once
+in each domain. A counter that counts an event in the cycle in which its clear
+acts reads 0 afterwards. CTRL.COL_ENABLE reaches the otn side as a held word
+with a synchronized toggle. After a reset of the otn domain alone, the otn
+side reloads the held word, and after a reset of the cfg domain alone the cfg
+side sends its reset values once.
+
+8.4 Interrupts
+--------------
+
+IRQ_STATUS holds the sticky bits below. A bit is set by its event and cleared
+by writing 1 to it; if both happen in one cycle, the bit stays set. irq is 1
+while any bit of IRQ_STATUS AND IRQ_ENABLE is 1.
+
++-----+------------------+---------------------------------------+--------+
+| Bit | Name             | Set when                              | Domain |
++=====+==================+=======================================+========+
+| 0   | DESC_ERROR       | DESC_ERRORS counts                    | dsp    |
++-----+------------------+---------------------------------------+--------+
+| 1   | FRAME_PADDED     | FRAMES_PADDED counts                  | dsp    |
++-----+------------------+---------------------------------------+--------+
+| 2   | FRAME_TRUNCATED  | FRAMES_TRUNCATED counts               | dsp    |
++-----+------------------+---------------------------------------+--------+
+| 3   | WORDS_DISCARDED  | WORDS_DISCARDED counts                | dsp    |
++-----+------------------+---------------------------------------+--------+
+| 4   | FRAME_DROPPED    | FRAMES_DROPPED counts                 | dsp    |
++-----+------------------+---------------------------------------+--------+
+| 5   | REQ_IGNORED      | REQ_IGNORED counts                    | otn    |
++-----+------------------+---------------------------------------+--------+
+| 6   | FRAME_ZEROED     | FRAMES_ZEROED counts                  | otn    |
++-----+------------------+---------------------------------------+--------+
+
+The dsp bits are held in clk_dsp and cleared by a dsp reset. The otn bits are
+held in clk_cfg, set when the otn count received changes other than by CLEAR,
+and cleared by a cfg reset.
+
+9. Scan
+=======
+
+Every flip-flop except the synchronizers' is a scan flop on one of 16 chains,
+each within one clock domain. With test_mode at 1 the internal resets are held
+released, and with scan_en at 1 each chain shifts one bit a cycle from
+scan_in[i] to scan_out[i]. ASAP7's scan flop has an inverting output, so a
+chain may invert; the chain map in the integration notes gives each chain's
+length and polarity.

@@ -1,0 +1,360 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : specification of RXDF with its floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=====================
+RXDF design plan
+=====================
+
+1. Design
+=========
+
+RXDF is the receive deframer of one slice of a 1.6 Tb/s coherent receiver
+DSP. It sits between the soft-decision FEC decoder and the OTN framer, takes
+decoded frames of 200G to 400G (OTUC2 to OTUC4) on a 512-bit AXI4-Stream at
+1.125 GHz, strips the shortened and pad positions at bit granularity, packs
+the information bits into 512-bit words, carries them across to the framer's
+1.0 GHz clock in an elastic buffer, and hands each frame to the framer
+byte-interleaved on a 512-bit column port. The rate may change at any frame
+boundary. Registers are on 32-bit AXI4-Lite.
+
+The behaviour at the ports and registers is specified in *RXDF interface and
+behaviour*. This plan gives the structure, the floorplan, the clocking and the
+budgets behind it. The block is implemented flat as one level, ``rxdf``, in
+ASAP7. At about 48,000 placed cells and ten macros, one level keeps the 1 GHz
+paths from the buffer to the rebuilder and the fill loop free of partition
+budgets, and lets each clock tree be balanced and offset as one. Flat timing
+across a hierarchy therefore does not apply.
+
+2. Clocks, resets and modes
+===========================
+
+The block has three clocks, each on its own west-edge pin.
+
++---------+-----------+------------+---------------------------+------------------------------------------+
+| Clock   | Frequency | SDC period | Source                    | Logic                                    |
++=========+===========+============+===========================+==========================================+
+| clk_dsp | 1.125 GHz | 888.8 ps   | DSP PLL, shared with the  | input slice, tracker, fill map, removal  |
+|         |           |            | decoder                   | stages, merge, buffer and queue write,   |
+|         |           |            |                           | event counters                           |
++---------+-----------+------------+---------------------------+------------------------------------------+
+| clk_otn | 1.0 GHz   | 1000 ps    | framer, asynchronous      | buffer and queue read, fill loop,        |
+|         |           |            |                           | rebuilder, column output                 |
++---------+-----------+------------+---------------------------+------------------------------------------+
+| clk_cfg | 562.5 MHz | 1777.6 ps  | DSP PLL, 1:2 and          | AXI4-Lite slave and register file        |
+|         |           |            | edge-aligned with clk_dsp |                                          |
++---------+-----------+------------+---------------------------+------------------------------------------+
+
+Paths between clk_cfg and clk_dsp are timed as synchronous paths of one
+clk_dsp period. Paths between clk_otn and the other two clocks cross only
+through the schemes of section 6. Each domain has its own active-low reset
+pin, sampled by a synchronizer in its domain, and a synchronous reset inside,
+because no ASAP7 scan flop has an asynchronous reset.
+
+There are two timing modes. Mode ``func`` runs the clocks above with scan_en
+and test_mode at 0. Mode ``shift`` runs all three clocks at 10 ns with scan_en
+and test_mode at 1. Setup is closed at SS (0.63 V, 100 C), hold at SS and FF,
+in both modes. The flow itself times one SDC with scan_en and test_mode free,
+so that the functional and the shift paths through the clock gates are both
+timed and repaired.
+
+3. Units and pipeline
+=====================
+
+The data flow is one pipeline in clk_dsp, the elastic buffer, and one
+pipeline in clk_otn. The units and their size estimates at K = 4 are listed
+below. Section 3 of the run records gives the counts of the first synthesis.
+
++-----------------------+--------+-------------------------------------------------------------+---------+
+| Unit                  | Domain | Function                                                    | Cells   |
++=======================+========+=============================================================+=========+
+| input slice           | dsp    | port registers and skid register, pass window shift         | 1,600   |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| descriptor tracker    | dsp    | descriptor ranges, double buffer, information count, errors | 900     |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| fill map              | dsp    | up to K fill runs of each word, ahead of the data           | 2,500   |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| removal stage x K     | dsp    | removes one fill run a stage, selects replicated per lane   | 5,600   |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| merge                 | dsp    | 1024-bit accumulator, emits whole words                     | 8,500   |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| buffer write          | dsp    | write pointer, queue push, headroom                         | 600     |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| fill loop             | otn    | level, one-cycle read decision, read pointer                | 800     |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| rebuilder             | otn    | double-buffered group of n words, two-level interleave      | 8,900   |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| column output         | otn    | port registers, request capture, frame flags                | 600     |
++-----------------------+--------+-------------------------------------------------------------+---------+
+| register file         | cfg    | AXI4-Lite, control, status, interrupts, otn transfers       | 1,500   |
++-----------------------+--------+-------------------------------------------------------------+---------+
+
+K (NUM_REMOVAL_STAGES, 2 to 6) is the sizing parameter. It is set from the
+first synthesis to bring the placed instance count nearest 48,000.
+
+A word with r fill runs passes the removal stages in max(1, ceil(r / K))
+passes. A pass after the first starts at the first run it removes, so the
+input slice shifts the word down to that window before the stages. Each stage
+removes one run, taking runs from the highest down so that a removal never
+moves a run still to be removed. A run at the top of a word needs no stage:
+the merge takes only the pass's information count.
+
+The pipeline after the input never stalls. The input slice is the only flow
+control, and it holds off new words while the free count of the buffer is at
+or below the headroom H. A word accepted in cycle t reaches buffer write by
+cycle t + K + 5 at the latest and is written one cycle later, and the free
+count that the input sees is up to two cycles old, so
+
+    H = (K + 5) + 1 + 2 = K + 8,
+
+12 words at K = 4. The headroom costs no throughput while the framer reads,
+because the buffer then never fills.
+
+4. Frame handling
+=================
+
+The frame format, the pass rule, the error cases, the column interleave and
+the flush are specified in *RXDF interface and behaviour*, sections 4 to 7.
+An OTUCn frame is exactly 239n buffered words, so every frame starts on a
+buffer word and on a rebuilder group. Frames that are padded or truncated
+still write 239n words, which keeps the next frame's start address known when
+its descriptor beat is accepted.
+
+5. Memories
+===========
+
+All ten macros are ASAP7 two-port register files with separate write and read
+clocks, each behind a wrapper. The project's own behavioural models carry the
+LEF's pins, because the shipped models have other ports.
+
++--------------------+-------+----------------------------------------------+-------------+------------+
+| Macro              | Count | Use                                          | Write clock | Read clock |
++====================+=======+==============================================+=============+============+
+| fakeregfile_128x64 | 8     | elastic buffer, bank b holds bits 64b+63 to  | clk_dsp     | clk_otn    |
+|                    |       | 64b of every word                            |             |            |
++--------------------+-------+----------------------------------------------+-------------+------------+
+| fakeregfile_64x64  | 2     | descriptor queue: descriptor, and start      | clk_dsp     | clk_otn    |
+|                    |       | address, length and sequence number          |             |            |
++--------------------+-------+----------------------------------------------+-------------+------------+
+
+All eight banks share one read address and one write address, and write masks
+are tied to all ones. A word is read only after its write pointer has passed
+the synchronizer, so a read never meets a write to the same address. The
+macros' Liberty views are typical only, so timing through them carries a 10%
+derate, and figures that rest on them are estimates.
+
+6. Crossings
+============
+
+The crossings and their schemes are listed below. Each asynchronous crossing
+has a set_max_delay of one clk_dsp period with set_false_path -hold, and no
+clock group.
+
++-------------------------------+--------------------+--------------------+---------------------------+
+| Signal                        | From               | To                 | Scheme                    |
++===============================+====================+====================+===========================+
+| buffer write pointer, Gray    | clk_dsp            | clk_otn            | three-stage synchronizer  |
++-------------------------------+--------------------+--------------------+---------------------------+
+| buffer read pointer, Gray     | clk_otn            | clk_dsp            | three-stage synchronizer  |
++-------------------------------+--------------------+--------------------+---------------------------+
+| queue pointers, Gray          | both ways          |                    | three-stage synchronizer  |
++-------------------------------+--------------------+--------------------+---------------------------+
+| flush phase, two-bit Gray     | both ways          |                    | three-stage synchronizer  |
++-------------------------------+--------------------+--------------------+---------------------------+
+| configuration word            | clk_cfg            | clk_otn            | held data, toggle         |
++-------------------------------+--------------------+--------------------+---------------------------+
+| status and counter word       | clk_otn            | clk_cfg            | held data, toggle         |
++-------------------------------+--------------------+--------------------+---------------------------+
+| dsp counters, sticky bits     | clk_dsp            | clk_cfg            | synchronous, timed        |
++-------------------------------+--------------------+--------------------+---------------------------+
+| CTRL, clear and W1C strobes   | clk_cfg            | clk_dsp            | synchronous, toggle-      |
+|                               |                    |                    | qualified to act once     |
++-------------------------------+--------------------+--------------------+---------------------------+
+| reset pins                    | pin                | own domain         | reset synchronizer        |
++-------------------------------+--------------------+--------------------+---------------------------+
+
+7. Ports and budgets
+====================
+
+Ports are named by interface, and each interface lies on one edge. Every port
+of the three data interfaces has a register next to its pin.
+
++-------------------+--------------------------------+---------+-------+-------------------+
+| Prefix            | Interface                      | Clock   | Edge  | Input and output  |
+|                   |                                |         |       | delay             |
++===================+================================+=========+=======+===================+
+| s_axis\_          | decoder stream                 | clk_dsp | south | 355 ps            |
++-------------------+--------------------------------+---------+-------+-------------------+
+| col\_             | column port and its request    | clk_otn | north | 450 ps            |
++-------------------+--------------------------------+---------+-------+-------------------+
+| s_axil\_, irq     | AXI4-Lite and interrupt        | clk_cfg | west  | 890 ps            |
++-------------------+--------------------------------+---------+-------+-------------------+
+| clk\_, rst\_      | clocks and resets              |         | west  |                   |
++-------------------+--------------------------------+---------+-------+-------------------+
+| scan\_, test_mode | scan                           | all     | west  | 4 ns in shift     |
++-------------------+--------------------------------+---------+-------+-------------------+
+
+Budgets count from the mean clock arrival at the port registers. Data inputs
+are driven by BUFx2_ASAP7_75t_R and clocks by BUFx4_ASAP7_75t_R. Outputs
+drive 4 fF on the stream and column ports, whose neighbours abut, and 10 fF
+elsewhere. In mode func the scan outputs are false paths, since they only
+carry shift data.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is 4:1, with the long edges on the south (decoder) and north
+(framer). The core is sized at 52% starting utilization: the standard-cell
+area of the netlist at the start of placement (scan flops in, before any
+repair or tree buffer) plus the macro area, over the core area. With the plan's
+estimate of 0.365 um2 for each of about 11,700 scan flops, 0.12 um2 for each
+of the other 36,000 cells and 2,716 um2 of macros,
+
+    core area = (4,270 + 4,320 + 2,716) / 0.52 = 21,740 um2,
+
+which at 4:1 is about 295 by 74 um. The floorplan script computes the outline
+from the netlist in the same way, and the value of the first synthesis is in
+the run records. The outline is frozen at RTL freeze.
+
+8.2 Zones
+---------
+
+The data flows west to east along the long axis, in three zones.
+
++--------------------+----------------+-----------------------------------------------------+
+| Zone               | Share of the   | Contents                                            |
+|                    | core length    |                                                     |
++====================+================+=====================================================+
+| west               | about 55%      | register file beside the west pins, then the        |
+|                    |                | compactor: input slice, tracker, fill map, removal  |
+|                    |                | stages and merge                                    |
++--------------------+----------------+-----------------------------------------------------+
+| east, south half   | about 45%      | the ten macros in one row, queue macros at the west |
+|                    |                | end, then banks 0 to 7 in lane order                |
++--------------------+----------------+-----------------------------------------------------+
+| east, north half   | about 45%      | buffer write and fill loop against the row, the     |
+|                    |                | rebuilder above them, column output along the north |
++--------------------+----------------+-----------------------------------------------------+
+
+The s_axis pins are spread on the south edge over the compactor, and the col
+pins on the north edge over the east zone.
+
+Each removal stage and the merge occupy one column, with the 512 bits of the
+word ordered along the short axis. A shifter moves bits up to 512 positions,
+so each crosses a cut through the middle of its bit order about 511 times (the
+merge about 1,000). Ordered along the long axis, all K + 1 shifters would
+cross the same 74 um cut about 3,000 times, against about 4,700 horizontal
+tracks on M2, M4 and M6 before cell pins, rails and the pipeline's buses take
+theirs. Ordered along the short axis, each shifter crosses only its own
+column, which has about 1,300 vertical tracks on M3, M5 and M7 for every 20 um
+of width. The input slice lies along the south pins and turns the bus from
+east-west to north-south in its register-to-register stage.
+
+8.3 Macro row
+-------------
+
+Every macro pin lies on the macro's west edge on M4. Banks are mirrored in
+pairs so that two banks share one pin channel, wide enough for about five
+hold buffers on each input. Lane b leaves the merge and reaches bank b, and
+its read data goes north into the rebuilder's group registers above the bank.
+The fill loop lies at the middle of the row, so that the read pointer reaches
+all eight banks within about 55 um.
+
+The byte interleave is built in two levels, because a full mux at each output
+bit would draw on five to seven lanes and cross the middle of the east zone
+about 2,000 times, against about 1,900 usable tracks above the macro row.
+Each lane's slice of the group registers drives the output bytes it
+contributes for the current (n, m) onto one 512-bit OR bus, which runs once
+along the east zone to the output register. Every cut then carries at most
+512 interleave wires, about 800 with the write data and addresses.
+
+9. Clock plan
+=============
+
+Logic and flops use LVT cells. Clock buffers and clock gates are LVT or SLVT,
+about 1,000 cells. SLVT elsewhere is kept for paths that LVT cannot close,
+within 35% of all cells.
+
+Each clock gets its own tree from its west-edge pin, with a trunk on M7 along
+the long axis under a non-default rule. The farthest sinks (bank 7's clock
+pins and the north-east column registers) lie about 300 um from the pins,
+which costs about 295 ps in LVT. Insertion delay is at most 350 ps including
+offsets, so offsets at the east end are early, or late by no more than the
+55 ps that remain. Skew within a domain is at most 80 ps apart from deliberate
+offsets. clk_cfg is balanced to the insertion delay of clk_dsp, because the
+1:2 paths are timed and their hold repair counts against the hold-fix limit.
+
+Deliberate offsets are planned on the macro clock pins and the fill loop
+registers. Each is stated in the SDC with its reason, stays within 150 ps of
+its tree latency, and is realized within 20 ps of its plan. Port registers
+carry no offset. Register banks of 32 to 64 flops are gated by ICG cells
+behind a clock gate wrapper, whose test enable is scan_en.
+
+10. Power and test
+==================
+
+The supply grid has M1 and M2 rails, M5 and M6 straps over the logic, macro
+grids that cross the banks' M4 supply pins, and block supply pins on M8
+straps. Signal routing stays on M1 to M7. The static drop is at most 2% per
+rail. The requirements take each SRAM at 2.5 mW, but the macros' Liberty
+already states about 6 mW at full rate and sign-off can only add to it, so
+the drop is judged on the Liberty's power. The macro grid is sized for about
+9 mA per bank, with two M5 straps per bank and multi-cut vias. The block is
+one level, so the whole 2% is its own, and the chip's grid above it must be
+budgeted separately by the integrator.
+
+Every flip-flop except the synchronizers' is a scan flop. Chains are kept
+within one clock domain, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. They are stitched by location after the first
+global placement, with about 800 flops each, on 16 chains. In mode shift,
+test_mode holds the internal resets released.
+
+11. Timing budget
+=================
+
+Setup is judged with scan flops, clock gates, 5% OCV and the uncertainties
+of 25 ps (clk_dsp), 30 ps (clk_otn) and 40 ps (clk_cfg), and hold with 8 ps.
+The paths that the architecture fixes and their LVT estimates at SS are
+listed below.
+
++------------------------------------------------+----------+-----------+----------------------------------+
+| Path                                           | Period   | Estimate  | Note                             |
++================================================+==========+===========+==================================+
+| removal stage, 9 mux levels, replicated selects| 888.8 ps | 530 ps    | one stage per cycle              |
++------------------------------------------------+----------+-----------+----------------------------------+
+| merge accumulator loop, shift by the level     | 888.8 ps | 700 ps    | the tightest path                |
++------------------------------------------------+----------+-----------+----------------------------------+
+| fill map next-run loop                         | 888.8 ps | 550 ps    | K adds in parallel, compare and  |
+|                                                |          |           | select                           |
++------------------------------------------------+----------+-----------+----------------------------------+
+| fill loop: level, decision and read pointer    | 1000 ps  | 350 ps    | one clk_otn cycle                |
++------------------------------------------------+----------+-----------+----------------------------------+
+| read pointer to eight banks                    | 1000 ps  | 250 ps    | 55 um and 56 macro pins          |
++------------------------------------------------+----------+-----------+----------------------------------+
+| bank read to group register                    | 1000 ps  | 300 ps    | 218 ps clock to output, +10%     |
++------------------------------------------------+----------+-----------+----------------------------------+
+| OR bus to column output register               | 1000 ps  | 350 ps    | about 150 um of bus              |
++------------------------------------------------+----------+-----------+----------------------------------+
+
+12. Verification
+================
+
+A reference model written from *RXDF interface and behaviour* predicts every
+column word, counter and interrupt bit. The self-checking top-level
+testbench, written from the same document by someone other than the RTL's
+author, drives the decoder stream, a framer and the register port, and its
+runs are listed in the integration notes. The sustained workload prints two
+figures: ``otuc4_frame_cycles`` counts clk_otn cycles from the first to the
+last column word of an OTUC4 frame requested with col_avail high while the
+decoder supplies at least 512 Gb/s of information, and ``input_stall_cycles``
+counts clk_dsp cycles with s_axis_tvalid high and s_axis_tready low, except
+those after a multi-pass word and those at or below the headroom.
+
+Sign-off is the ``signoff`` command, configured in signoff/rxdf.toml with the
+locked limits. Targets that it does not measure (insertion delay, skew,
+offsets, hold-fix area, SLVT share, starting utilization, scan shift and the
+four-state reset check) are measured by the project's own scripts, and each
+miss stands in signoff/pending under a key without a colon.
