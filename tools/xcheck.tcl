@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# xcheck.tcl : four-state reset check of rxdf in poppy
+# ----------------------------------------------------------------------------
+# Run from the repository root: tclsh tools/xcheck.tcl ?fault?
+# "fault" holds every reset pin unknown, which the check must report.
+
+package require json
+
+set mode [lindex $argv 0]
+set work build/xcheck
+file mkdir $work
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+set design [json::json2dict [read [open design.json]]]
+set files [dict get $design files]
+foreach model [lsort [glob -nocomplain rtl/macros/*.sv]] {
+  if {$model ni $files} {
+    set files [linsert $files 0 $model]
+  }
+}
+lappend files tb/rxdf_xcheck_tb.sv
+
+set list_file $work/files.f
+set handle [open $list_file w]
+puts $handle [join $files \n]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+set command [list poppy sim -f $list_file --top rxdf_xcheck_tb --seed 1]
+if {$mode eq "fault"} {
+  lappend command +reset_x
+  set log $work/xcheck_fault.log
+} else {
+  set log $work/xcheck.log
+}
+
+set status [catch {exec {*}$command >& $log} result]
+set text [read [open $log]]
+foreach line [split $text \n] {
+  if {[string match "XCHECK*" $line] || [string match "ERROR*" $line]} {
+    puts $line
+  }
+}
+
+if {$status != 0 || ![string match "*XCHECK PASS*" $text]} {
+  puts "four-state reset check failed, see $log"
+  exit 1
+}
+puts "four-state reset check passed"
