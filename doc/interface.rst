@@ -15,7 +15,7 @@ buffers the information bits across to clk_otn, and delivers each OTUCn frame
 byte-interleaved on a 512-bit column port that the OTN framer pulls with a
 request. Registers are on a 32-bit AXI4-Lite slave in clk_cfg. This document
 states what is seen at the ports and registers, fully enough to verify the
-block from. Sizes are given for the default NUM_REMOVAL_STAGES = 4, written K.
+block from. Sizes are given for the default NUM_REMOVAL_STAGES = 2, written K.
 
 2. Ports
 ========
@@ -178,7 +178,7 @@ except while:
 
 - the word before it needs more than one pass,
 - the write side's free count is at or below the headroom H = K + 8 words
-  (12 at K = 4), where the free count is 128 less the words written and not
+  (10 at K = 2), where the free count is 128 less the words written and not
   yet known to be read,
 - a frame is padded (section 4.3),
 - the descriptor beat waits for a flush to end, for a free queue entry, or
@@ -255,25 +255,30 @@ is byte floor((64m + j) / n) of the group's word (64m + j) mod n. col_data is
 6.2 Request and availability
 ----------------------------
 
-col_avail is 1 while the first two groups of the next frame are held, CTRL.COL_ENABLE
-is 1, and no frame is being delivered or waiting to start. col_otucn shows n
-of that frame while col_avail is 1, and n of the frame being delivered from its
-first word to its last. Otherwise it is 0.
+col_avail is 1 while the first two groups of the next frame are held,
+CTRL.COL_ENABLE is 1, and no frame is being delivered or waiting to start.
 
-col_req is a request for one frame. It is accepted in a cycle in which col_req
-and col_avail are both 1. col_avail is then 0 from the next cycle until that
-frame has ended. The first column word, with col_sof, appears within 7 clk_otn
-cycles of the cycle in which the request was accepted. A col_req in a cycle
-with col_avail at 0 (too early, or repeated within a frame) is ignored and
-counted in REQ_IGNORED. A late request is served when it comes: the frame
-waits with col_avail at 1.
+col_req is a request for one frame. It is accepted in a cycle A in which
+col_req and col_avail are both 1. Because both pass through port registers,
+col_avail is still 1 in cycle A + 1 and is 0 from cycle A + 2 until that frame
+has ended. A col_req in cycle A + 1 is ignored. The first column word, with
+col_sof, appears within 7 clk_otn cycles of cycle A (the design gives it in
+cycle A + 3). Any col_req in a cycle with col_avail at 0 (too early, or
+repeated within a frame), and one in cycle A + 1, is ignored and counted in
+REQ_IGNORED. Requests while the otn domain is in reset are not counted. A late
+request is served when it comes: the frame waits with col_avail at 1.
+
+col_otucn shows n of the offered frame while col_avail is 1, is 0 in the
+cycles between acceptance and the first column word, and shows n of the frame
+being delivered from its first column word to its last.
 
 6.3 Delivery
 ------------
 
 A frame is 239n column words. col_sof is 1 with the first and col_eof with
-the last. col_valid may fall within a frame only while the buffer holds no
-word of it. The frame's words are delivered one per cycle whenever the decoder
+the last. col_valid may fall within a frame only while the buffer holds less
+than the next group of the frame (n words), allowing about six cycles for the
+write pointer to cross and the words to be read. The frame's words are delivered one per cycle whenever the decoder
 supplies at least 512 Gb/s of information, so an OTUC4 frame takes 956 cycles
 from its first to its last column word. Between frames col_valid is 0.
 
@@ -284,7 +289,9 @@ When a flush caused by a dsp reset (section 7) reaches the otn side, a column
 frame that has been accepted is completed. From the cycle in which the otn
 side stops (phase 1 of section 7) its remaining column words are 0, one per
 cycle, and the last carries col_eof. Words delivered before that are the
-frame's own. The frame is counted in
+frame's own. If no word was delivered yet, the first zero word carries
+col_sof. FRAMES_ZEROED counts the frame when the zero words start, and
+FRAMES_OUT counts every col_eof, zeroed frames included. The frame is counted in
 FRAMES_ZEROED. Frames that are held but not requested are discarded, and
 col_avail falls.
 
