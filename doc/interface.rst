@@ -181,9 +181,15 @@ except while:
   (10 at K = 2), where the free count is 128 less the words written and not
   yet known to be read,
 - a frame is padded (section 4.3),
-- the descriptor beat waits for a flush to end, for a free queue entry, or
-  for CTRL.RX_ENABLE,
+- a descriptor beat waits in the input slice for a flush to end or for a
+  free queue entry,
+- CTRL.RX_ENABLE is 0 and no frame is open,
 - the dsp domain is in reset.
+
+A beat that has to wait has completed its handshake and is held in the input
+slice, with s_axis_tready at 0, until it can be taken up. With RX_ENABLE at 0
+the input stops at the next frame boundary; a descriptor beat that arrives in
+the cycle in which the previous frame ends may still be taken and held.
 
 No word is lost or repeated at a rate change. A rate change takes effect with
 the descriptor beat of the next frame.

@@ -55,6 +55,7 @@ module rxdf_compactor #(
   logic                head_consume;
   logic                word_load;
   logic                free_next;
+  logic                input_hold;
 
   // Tracker and fill map
   logic                frame_load;
@@ -116,6 +117,7 @@ module rxdf_compactor #(
     .word_load     (word_load),
     .space_ok      (space_ok),
     .free_next     (free_next),
+    .input_hold    (input_hold),
     .word_data     (word_data_in)
   );
 
@@ -130,6 +132,7 @@ module rxdf_compactor #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .rx_enable            (rx_enable),
+    .space_ok             (space_ok),
     .queue_ready          (queue_ready),
     .flush_active         (flush_active),
     .head_valid           (head_valid),
@@ -139,6 +142,7 @@ module rxdf_compactor #(
     .head_consume         (head_consume),
     .word_load            (word_load),
     .free_next            (free_next),
+    .input_hold           (input_hold),
     .frame_load           (frame_load),
     .frame_info           (frame_info),
     .frame_short          (frame_short),

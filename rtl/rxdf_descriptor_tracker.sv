@@ -12,6 +12,7 @@ module rxdf_descriptor_tracker #(
   // Control
   input  logic        rx_enable,
   input  logic        queue_ready,
+  input  logic        space_ok,
   input  logic        flush_active,
 
   // Head beat
@@ -22,6 +23,7 @@ module rxdf_descriptor_tracker #(
   output logic        head_consume,
   output logic        word_load,
   output logic        free_next,
+  output logic        input_hold,
 
   // Fill map
   output logic        frame_load,
@@ -184,7 +186,8 @@ module rxdf_descriptor_tracker #(
     end else if (continuing) begin
       // The fill map issues the next pass of its word
     end else if (state_q == FRAME_PAD) begin
-      pad_issue = (pad_wait_q == 4'd0);
+      // Pad words enter the pipeline like accepted words, so they obey the headroom
+      pad_issue = (pad_wait_q == 4'd0) & space_ok;
     end else if (pending_q) begin
       if (can_take) begin
         take_descriptor = 1'b1;
@@ -283,6 +286,10 @@ module rxdf_descriptor_tracker #(
 
   // Tell the input slice whether the next head beat will be taken
   assign free_next = ~rst & ~pass_more & (state_next != FRAME_PAD) & ~pending_next;
+
+  // With RX_ENABLE at 0 the input stops between frames, so no descriptor
+  // beat is taken up while it would have to wait
+  assign input_hold = ~rx_enable & (state_q == FRAME_IDLE);
 
   // --------------------------------------------------------------------------
   // Padding

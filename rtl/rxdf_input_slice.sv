@@ -26,6 +26,7 @@ module rxdf_input_slice (
   // Flow control
   input  logic                 space_ok,
   input  logic                 free_next,
+  input  logic                 input_hold,
 
   // Word of the current pass
   output logic [511:0]         word_data
@@ -139,7 +140,7 @@ module rxdf_input_slice (
 
   // tready is registered, so one more beat can arrive after it falls. It is
   // raised only when that beat finds the skid empty or the fill map free.
-  assign ready_next = ~rst_port & space_ok & ((~skid_valid_next & ~ready_q) | free_next);
+  assign ready_next = ~rst_port & space_ok & ~input_hold & ((~skid_valid_next & ~ready_q) | free_next);
 
   always_ff @(posedge clk) begin
     if (rst_port) begin
