@@ -183,7 +183,8 @@ module rxdf_tb;
   event          descriptor_event;
   longint        info_words_in = 0;
   longint        column_words_out = 0;
-  realtime       pass_credit[$];
+  bit            pass_stall_allowed[longint];
+  longint        pass_free_cycle = 0;
   bit            stall_check = 1'b0;
   longint        stall_cycles = 0;
   longint        stall_pass_cycles = 0;
@@ -249,6 +250,7 @@ module rxdf_tb;
   endfunction
 
   function automatic void descriptor_accepted(rxdf_frame f);
+    take_passes(1);
     f.number = frame_number++;
     f.accept_time = $realtime;
     if (trace) $display("TRACE %0.3f ns: descriptor of %s accepted", $realtime, f.describe());
@@ -280,11 +282,19 @@ module rxdf_tb;
     -> descriptor_event;
   endfunction
 
+  // Beats go through the fill map one after another, from the cycle after
+  // their handshake or the end of the beat before, whichever is later. Only
+  // the extra passes of a word hold tready low, each in one cycle.
+  function automatic void take_passes(int passes);
+    longint first = (dsp_cycle + 1 > pass_free_cycle) ? dsp_cycle + 1 : pass_free_cycle;
+    for (longint c = first; c < first + passes - 1; c++) pass_stall_allowed[c] = 1'b1;
+    pass_free_cycle = first + passes;
+    if (trace && passes > 1) $display("TRACE beat accepted in cycle %0d with %0d passes from cycle %0d", dsp_cycle, passes, first);
+  endfunction
+
   function automatic void body_accepted(rxdf_frame f, int runs, int words_done, ref int words_before);
     int passes = f.passes(runs);
-    // A word may wait in the input slice's skid registers behind other
-    // words of several passes, so its extra passes are excused for a while.
-    for (int p = 1; p < passes; p++) pass_credit.push_back($realtime + 64.0 * dsp_period);
+    take_passes(passes);
     for (int k = words_before; k < words_done; k++) f.word_ready_time[k] = $realtime;
     info_words_in += words_done - words_before;
     words_before = words_done;
@@ -371,10 +381,9 @@ module rxdf_tb;
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
       if (stall_check && s_axis_tvalid && s_axis_tready === 1'b0) begin
-        while (pass_credit.size() > 0 && pass_credit[0] < $realtime) void'(pass_credit.pop_front());
         if (level > level_estimate_max) level_estimate_max = level;
-        if (pass_credit.size() > 0) begin
-          void'(pass_credit.pop_front());
+        if (trace) $display("TRACE stall in cycle %0d", dsp_cycle);
+        if (pass_stall_allowed.exists(dsp_cycle)) begin
           stall_pass_cycles++;
         end else if (level >= BUFFER_WORDS - HEADROOM) begin
           stall_headroom_cycles++;
@@ -388,6 +397,7 @@ module rxdf_tb;
         if (level > level_estimate_max) level_estimate_max = level;
       end
     end
+    if (pass_stall_allowed.exists(dsp_cycle)) pass_stall_allowed.delete(dsp_cycle);
   end
 
   // --------------------------------------------------------------------------
@@ -1022,6 +1032,13 @@ module rxdf_tb;
     void'(queue_frame(65535, 65535, 65535, 2));
     void'(queue_frame(5000, 0, 0, 3));
     void'(queue_frame(33, 0, 1, 2));
+
+    // Group ends on word boundaries, two blocks after the last run of a word
+    void'(queue_frame(190, 0, 10, 2));
+    void'(queue_frame(168, 8, 24, 2));
+
+    // Short blocks, so the last word of each frame holds several runs
+    for (int i = 0; i < 8; i++) void'(queue_frame(rng.range(32, 120), rng.range(0, 40), rng.range(0, 120), 2));
     wait_delivered();
     stall_check = 1'b0;
     $display("NOTE input stalls: %0d unexplained, %0d for passes, %0d at headroom",
@@ -1561,6 +1578,16 @@ module rxdf_tb;
     wait_delivered();
     manual_request = 1'b0;
     check_counters("requests held");
+
+    // One ignored request at a time, at different points of the status
+    // transfer, must still set its interrupt bit
+    for (int i = 0; i < 4; i++) begin
+      write_register(REG_IRQ_STATUS, 32'(1 << IRQ_REQ_IGNORED));
+      expected.irq_status[IRQ_REQ_IGNORED] = 1'b0;
+      repeat (rng.range(10, 40)) @(posedge clk_otn);
+      manual_pulse(1);
+      check_counters("requests single ignored request");
+    end
     framer_mode = FRAMER_EAGER;
   endtask
 

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh : checks run on every landing
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+placed_def=build/flow/rxdf_placed.def
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name: $*"
+  if "$@"; then
+    echo "==== $name: passed"
+    passed=$((passed + 1))
+  else
+    echo "==== $name: failed"
+    failed=$((failed + 1))
+  fi
+}
+
+# Function: lock, design, bench, mutants and coverage
+function_checks=lock,design,bench,mutants,coverage
+step function signoff run signoff/rxdf.toml --only "$function_checks" --out build/signoff/ci-function
+
+# Flow through global placement, then its netlist against the RTL
+step flow make ci-flow
+step equivalence make eqcheck
+
+# Constraints and taps on the placed design
+step early signoff run signoff/rxdf.toml --early "$placed_def" --out build/signoff/ci-early
+
+# Placed design against the floorplan and scan targets
+step floorplan make check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
