@@ -101,3 +101,19 @@ scheme = "qualified"
 from   = ["u_otn_status.gen_hold[*].value_q", "u_otn_status.flags_hold_q"]
 to     = ["u_regfile.frames_out_xfer_q", "u_regfile.frames_zeroed_xfer_q", "u_regfile.req_ignored_xfer_q", "u_regfile.flags_xfer_q"]
 reason = "the otn status word is held in clk_otn and captured in clk_cfg only on a change of the synchronized status toggle"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]",
+          "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+          "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]",
+          "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+          "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+          "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+          "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are word aligned, so address bits 1 and 0 are ignored; every writable field lies in bits 6 to 0, so the upper data bits and their strobes are not read"
