@@ -8,6 +8,7 @@
 GATESYN  := gatesyn
 LAYPNR   := /usr/local/bin/laypnr
 EQCHECK  := eqcheck
+POPPY    := poppy
 OPENROAD := openroad
 THREADS  := 8
 
@@ -35,6 +36,14 @@ ORFS_MAKE    = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
                FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
                -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
+# Settings of the layout tool's own, handed to the flow by name: the skew
+# bound of the clock trees and of the offset branches, and the hooks that hold
+# the clock trunks to their layers and make the estimates follow extraction.
+export CLOCK_SKEW_ARGS        := -max_skew 50
+export CLOCK_BRANCH_SKEW_ARGS := -max_skew 10
+export TRUNK_ROUTING_TCL      := $(abspath tools/trunk_routing.tcl)
+export ESTIMATE_RULES_TCL     := $(abspath tools/estimate_rules.tcl)
+
 # $(1) script, then NAME=VALUE settings for it
 define run_layout_script
 	env $(2) $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
@@ -57,7 +66,7 @@ EQ_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platfo
 EQ_LIB_LIST = $(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(EQ_LIBS),'$(lib)'))
 
 # $(1) placed database, $(2) synthesis folder, $(3) RTL files
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
 	$(call run_layout_script,tools/eq_netlist.tcl,EQ_DB=$(1) EQ_NETLIST=$(EQ_WORK)/in/net.v) > $(EQ_WORK)/netlist.log 2>&1 || { tail -20 $(EQ_WORK)/netlist.log; exit 1; }
 	$(GATESYN) ref --top rxdf $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
@@ -65,4 +74,13 @@ define run_eqcheck
 	cp -r $(2)/stages $(EQ_WORK)/in/stages
 	sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck.yaml > $(EQ_WORK)/job.yaml
 	cd $$(realpath $(EQ_WORK)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(1) work folder, $(2) top module, $(3) source files
+define run_simulation
+	( $(POPPY) sim $(3) --top $(2) --threads $(THREADS) --cache $(1)/cache > $(1)/simulation.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|scan shift|rror" $(1)/simulation.log | head -40; exit $$status )
 endef
