@@ -28,7 +28,7 @@ step function signoff run signoff/rxdf.toml --only "$function_checks" --out buil
 
 # Flow through global placement, then its netlist against the RTL
 step flow make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # Constraints and taps on the placed design
 step early signoff run signoff/rxdf.toml --early "$placed_def" --out build/signoff/ci-early

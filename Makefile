@@ -1,0 +1,286 @@
+# ----------------------------------------------------------------------------
+# Makefile : rxdf from RTL to GDS and hand-off views
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+EMPTY       :=
+SPACE       := $(EMPTY) $(EMPTY)
+COMMA       := ,
+
+FLOW_BUILD  := $(abspath build/flow)
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+RTL_FILES   ?= $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
+FLOW_SDC    ?= constraints/rxdf.sdc
+
+include tools/tools.mk
+include tools/xcheck.mk
+
+SYNTH_DIR   := $(FLOW_BUILD)/synth
+GROUTE_DIR  := $(FLOW_BUILD)/groute
+PLACED_DB   := $(ORFS_RESULTS)/3_place.odb
+PLACED_DEF  := $(FLOW_BUILD)/rxdf_placed.def
+IMAGES      := doc/images/rxdf_placement.png doc/images/rxdf_congestion.png
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_LEFS   := $(LAYOUT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+FLOORPLAN_INPUTS := flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                    flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/export.tcl
+GROUTE_INPUTS    := flow/global_route.tcl flow/report_timing.tcl
+CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish.tcl constraints/offsets.sdc \
+                    tools/trunk_routing.tcl tools/estimate_rules.tcl
+ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
+FINAL_INPUTS     := flow/final_prepare.tcl
+
+.PHONY: all synth floorplan place groute images cts route gds views signoff equivalence early \
+        check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
+        check-cells-bad check-scan check-scan-bad layout-image ci-flow clean FORCE
+all: groute
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+# A stage reruns when the hash of its inputs changes, whatever their dates.
+# Each key holds the names and hashes of the stage's inputs and the key of
+# the stage before.
+update_key = mkdir -p $(dir $(1)) && \
+	{ for file in $(2); do echo "$$file"; sha256sum < "$$file"; done; } | sha256sum > $(1).new && \
+	{ cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
+
+$(FLOW_BUILD)/synth.key: FORCE
+	@$(call update_key,$@,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+
+$(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.key FORCE
+	@$(call update_key,$@,$< $(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/place.key: $(FLOW_BUILD)/floorplan.key FORCE
+	@$(call update_key,$@,$< $(PLACE_INPUTS))
+
+$(FLOW_BUILD)/groute.key: $(FLOW_BUILD)/place.key FORCE
+	@$(call update_key,$@,$< $(GROUTE_INPUTS))
+
+$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place.key FORCE
+	@$(call update_key,$@,$< $(CTS_INPUTS))
+
+$(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.key FORCE
+	@$(call update_key,$@,$< $(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/final.key: $(FLOW_BUILD)/route.key FORCE
+	@$(call update_key,$@,$< $(FINAL_INPUTS))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/rxdf.v
+
+$(SYNTH_DIR)/rxdf.v: $(FLOW_BUILD)/synth.key
+	@test -n "$(strip $(RTL_FILES))" || { echo "No RTL in rtl/"; exit 1; }
+	@test -f $(FLOW_SDC) || { echo "No constraints: $(FLOW_SDC)"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	$(call run_synthesis,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
+	cp $(FLOW_SDC) $(SYNTH_DIR)/rxdf.sdc
+	cat $(SYNTH_DIR)/results.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, taps and power grid
+# ----------------------------------------------------------------------------
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.key $(SYNTH_DIR)/rxdf.v
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/rxdf.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/rxdf.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) floorplan
+
+# ----------------------------------------------------------------------------
+# Placement, scan chains
+# ----------------------------------------------------------------------------
+place: $(PLACED_DB)
+
+$(PLACED_DB): $(FLOW_BUILD)/place.key $(ORFS_RESULTS)/2_floorplan.odb
+	rm -f $(ORFS_RESULTS)/3_* $(PLACED_DEF)
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/2_floorplan.odb -o $(ORFS_RESULTS)/2_floorplan.sdc place
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=3_export \
+	  EXPORT_DB=$(PLACED_DB) EXPORT_DEF=$(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Global route, congestion and placed timing
+# ----------------------------------------------------------------------------
+groute: $(GROUTE_DIR)/timing_groute.rpt
+
+$(GROUTE_DIR)/timing_groute.rpt: $(FLOW_BUILD)/groute.key $(PLACED_DB)
+	rm -rf $(GROUTE_DIR) && mkdir -p $(GROUTE_DIR)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_groute \
+	  GROUTE_OUT=$(GROUTE_DIR)
+	cat $(GROUTE_DIR)/timing_placed.rpt | head -8
+
+images: $(GROUTE_DIR)/timing_groute.rpt
+	mkdir -p doc/images
+	$(call run_picture_script,flow/layout_image.tcl,IMAGE_LEF="$(LAYOUT_LEFS)" \
+	  IMAGE_DEF=$(PLACED_DEF) IMAGE_MARKERS=$(GROUTE_DIR)/congestion.rpt IMAGE_DIR=$(abspath doc/images)) \
+	  2>&1 | grep -v XDG_RUNTIME_DIR
+	for image in $(IMAGES); do convert $$image -resize 1000x -colors 64 $$image; done
+
+# ----------------------------------------------------------------------------
+# Clock tree, timing repair on the tree
+# ----------------------------------------------------------------------------
+CTS_DB    := $(ORFS_RESULTS)/4_cts.odb
+ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
+FINAL_DEF := $(ORFS_RESULTS)/6_final.def
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(FLOW_BUILD)/cts.key $(PLACED_DB)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) -o $(PLACED_DB) -o $(ORFS_RESULTS)/3_place.sdc do-cts
+
+# ----------------------------------------------------------------------------
+# Global and detailed route, antennas, filler cells
+# ----------------------------------------------------------------------------
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(FLOW_BUILD)/route.key $(CTS_DB)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) -o $(CTS_DB) -o $(ORFS_RESULTS)/4_cts.sdc do-route
+
+# ----------------------------------------------------------------------------
+# Final DEF, netlist and GDS
+# ----------------------------------------------------------------------------
+gds: $(FINAL_GDS)
+
+$(FINAL_DEF): $(FLOW_BUILD)/final.key $(ROUTED_DB)
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) -o $(ROUTED_DB) -o $(ORFS_RESULTS)/5_route.sdc do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS_MAKE) -o $(FINAL_DEF) do-gds
+
+layout-image: $(FINAL_DEF)
+	mkdir -p doc/images
+	$(call run_picture_script,flow/routed_image.tcl,IMAGE_LEF="$(CELL_LEFS)" IMAGE_DEF=$(FINAL_DEF) \
+	  IMAGE_FILE=$(abspath doc/images/rxdf_routed.png)) 2>&1 | grep -v XDG_RUNTIME_DIR
+	convert doc/images/rxdf_routed.png -resize 1000x -colors 64 doc/images/rxdf_routed.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each timing model is written in a session with its own corner alone, from
+# constraints without the port drivers, so that no arc carries a driver's
+# delay or the other corner's clock to output.
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEW_RUN   = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(VIEWS_DIR) \
+             VIEW_DB=$(ORFS_RESULTS)/6_final.odb
+
+views: $(VIEWS_DIR)/rxdf_fast.lib
+
+$(VIEWS_DIR)/rxdf_fast.lib: $(FINAL_GDS) flow/views.tcl
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
+	for sdc in rxdf func shift; do grep -v "set_driving_cell" constraints/$$sdc.sdc > $(VIEWS_DIR)/constraints/$$sdc.sdc; done
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow_func VIEW_CORNER=slow VIEW_MODE=func CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow_shift VIEW_CORNER=slow VIEW_MODE=shift CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast_func VIEW_CORNER=fast VIEW_MODE=func CORNERS=fast
+	cp $(FINAL_GDS) $(VIEWS_DIR)/rxdf.gds
+	ls -l $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The project's own checks run first, on the same build, since sign-off copies
+# the layout at its start but reads the netlists and the GDS later on.
+signoff: $(FINAL_GDS)
+	status=0; \
+	for check in check-clocks check-holdfix check-vt check-scan; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/rxdf.toml --out build/signoff/full || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+equivalence: $(PLACED_DB)
+	$(call run_equivalence,$(PLACED_DB),$(SYNTH_DIR),$(RTL_FILES))
+
+early: $(PLACED_DB)
+	signoff run signoff/rxdf.toml --early $(PLACED_DEF) --out build/signoff/early
+
+check-floorplan: $(PLACED_DB)
+	$(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(PLACED_DB) CHECK_CONFIG=flow/config.mk)
+
+# The case holds a layout that breaks the targets; the check must fail on it.
+check-floorplan-bad:
+	@if $(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=tests/cases/floorplan_bad/rxdf_bad.def \
+	  CHECK_CONFIG=tests/cases/floorplan_bad/config.mk CHECK_LEF="$(LAYOUT_LEFS)"); then \
+	  echo "check_floorplan passed a layout that breaks the targets"; exit 1; \
+	else echo "check_floorplan failed on the bad case, as it must"; fi
+
+ci-flow: $(PLACED_DB)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_ci_checks \
+	  CI_DB=$(PLACED_DB) CI_SDC=$(SYNTH_DIR)/rxdf.sdc
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+SLOW_LIBS := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+             $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+CLOCK_CHECK = CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/rxdf.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+CHAIN_MAP  := $(ORFS_RESULTS)/scan_chains.tsv
+SCAN_DIR   := $(FLOW_BUILD)/scan
+
+check-clocks: $(FINAL_DEF)
+	$(call run_layout_script,scripts/clock_report.tcl,$(CLOCK_CHECK) CLOCK_DESIGN=$(ORFS_RESULTS)/6_final.odb \
+	  CLOCK_OFFSETS=constraints/offsets.sdc CLOCK_TABLE=$(FLOW_BUILD)/clock_table.txt)
+
+# The case plans an offset that the tree does not give; the check must fail on it.
+check-clocks-bad: $(FINAL_DEF)
+	@if $(call run_layout_script,scripts/clock_report.tcl,$(CLOCK_CHECK) CLOCK_DESIGN=$(ORFS_RESULTS)/6_final.odb \
+	  CLOCK_OFFSETS=tests/cases/clocks_bad/offsets.sdc CLOCK_TABLE=$(FLOW_BUILD)/clock_table_bad.txt); then \
+	  echo "clock_report passed an offset that misses its plan"; exit 1; \
+	else echo "clock_report failed on the bad case, as it must"; fi
+
+check-holdfix: $(FINAL_DEF)
+	$(call run_layout_script,scripts/holdfix_area.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb)
+
+check-vt: $(FINAL_DEF)
+	$(call run_layout_script,scripts/vt_share.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb)
+
+# One small layout of mostly SLVT cells and hold buffers fails both checks.
+check-cells-bad:
+	@for script in holdfix_area vt_share; do \
+	  if $(call run_layout_script,scripts/$$script.tcl,LAYOUT_DESIGN=tests/cases/cells_bad/rxdf_cells.def \
+	    LAYOUT_LEF="$(CELL_LEFS)"); then echo "$$script passed the bad case"; exit 1; \
+	  else echo "$$script failed on the bad case, as it must"; fi; done
+
+check-scan: $(FINAL_DEF)
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(PYTHON_EXE) scripts/scan_bench.py $(CHAIN_MAP) $(PLATFORM_DIR)/verilog/stdcell $(SCAN_DIR)
+	$(call run_simulation,$(SCAN_DIR),rxdf_scan_tb,$(SCAN_DIR)/cells.v $(wildcard rtl/macros/*.sv) \
+	  $(ORFS_RESULTS)/6_final.v $(SCAN_DIR)/rxdf_scan_tb.sv)
+
+# The case's chain map has one chain a flop short; the check must fail on it.
+check-scan-bad: $(FINAL_DEF)
+	rm -rf $(SCAN_DIR)-bad && mkdir -p $(SCAN_DIR)-bad
+	$(PYTHON_EXE) scripts/scan_bench.py tests/cases/scan_bad/scan_chains.tsv $(PLATFORM_DIR)/verilog/stdcell $(SCAN_DIR)-bad
+	@if $(call run_simulation,$(SCAN_DIR)-bad,rxdf_scan_tb,$(SCAN_DIR)-bad/cells.v $(wildcard rtl/macros/*.sv) \
+	  $(ORFS_RESULTS)/6_final.v $(SCAN_DIR)-bad/rxdf_scan_tb.sv); then \
+	  echo "the scan shift passed a wrong chain map"; exit 1; \
+	else echo "the scan shift failed on the bad case, as it must"; fi
+
+# The checks of every landing, in scripts/ci.sh
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(SYNTH_DIR) $(ORFS_WORK) $(GROUTE_DIR) $(EQ_WORK) $(PLACED_DEF) $(FLOW_BUILD)/*.key \
+	  $(VIEWS_DIR) $(SCAN_DIR) $(SCAN_DIR)-bad
+
+# Reset runs with a synchronizer that adds a random cycle per bit
+.PHONY: test-sync
+test-sync:
+	tclsh tests/sync/run_sync.tcl 4

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# clock_prepare.tcl : port buffers, clock wires, macro clock pins released
+# ----------------------------------------------------------------------------
+source $::env(DESIGN_DIR)/clock_tree.tcl
+
+# Clock wires go on M5 and above. The platform's clock estimate of 51 ohm/um
+# would build a tree for wires nearly three times as resistive as M5.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# Left on their nets, the ten macros would get a tree of their own, clocked
+# far from their registers. Their clock pins are taken off here and hung on the
+# register trees once these are built, each at its planned offset.
+set ::released_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { [llength $pin] != 1 || [llength [get_property $pin clocks]] == 0 } {
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    set source [clock_source_net $net]
+    lappend ::released_clock_pins [list $pin_name [$source getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $::released_clock_pins] macro clock pins released"
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every input that reaches logic directly gets a buffer at its pin, as sign-off
+# asks of each port that switches. Placement leaves ports bare, and only the
+# hold repair later puts buffers on some of them. The buffers are kept from
+# the repairs, which remove buffers they find on paths with slack.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set count  0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set inst [odb::dbInst_create $block $master "port_buffer_$name"]
+  set out  [odb::dbNet_create $block "port_buffer_${name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  lassign [$bterm getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  incr count
+}
+global_connect
+puts "Port buffers: $count inputs buffered"
