@@ -30,7 +30,7 @@ The findings and their fixes are listed below.
 |     |          | be delivered gap-free.                    | and 956 in 956 while the decoder supplies |                                           |
 |     |          |                                           | at least 512 Gb/s of information.         |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
-| R2  | moderate | Holding one group before the request     | Two groups are held before col_avail      | bench rates (all six rate changes,        |
+| R2  | moderate | Holding one group before the request      | Two groups are held before col_avail      | bench rates (all six rate changes,        |
 |     |          | leaves two empty cycles after each frame  | rises, and the captured request feeds the | gap-free output asserted)                 |
 |     |          | start.                                    | read decision.                            |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
@@ -79,7 +79,7 @@ The findings and their fixes are listed below.
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
 | C1  | serious  | After a flush the writer clears, sees the | Phase 3 (seen) before phase 4 (run): no   | bench reset_dsp, reset_otn; make          |
 |     |          | reader's zero and pushes at once, so its  | side moves a pointer until the other has  | test-sync                                 |
-|     |          | zero lasts 888.8 ps and a 1000 ps sampler |  seen its zero.                           |                                           |
+|     |          | zero lasts 888.8 ps and a 1000 ps sampler | seen its zero.                            |                                           |
 |     |          | can miss it and wait for ever.            |                                           |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
 | C2  | serious  | A dsp reset in mid-frame leaves the       | The otn side completes an accepted column | bench reset_dsp (zero completion and      |
@@ -95,5 +95,46 @@ The findings and their fixes are listed below.
 3. State
 ========
 
-The state of each cover is recorded in section 3 of the run records
-(runs/README.rst), which names the run that showed it.
+The state of each cover on the final layout is given below.
+
++-----+-------------------------------------------------------------------------+
+| ID  | Result                                                                  |
++=====+=========================================================================+
+| R1  | linerate passes with gaps inside frames; workload gives 956 cycles; the |
+|     | 7-cycle bound holds in every run                                        |
++-----+-------------------------------------------------------------------------+
+| R2  | rates passes, gap-free across all six rate changes                      |
++-----+-------------------------------------------------------------------------+
+| R3  | workload gives input_stall_cycles = 0, with exact pass accounting       |
++-----+-------------------------------------------------------------------------+
+| R4  | regs passes, events on both phases and back to back                     |
++-----+-------------------------------------------------------------------------+
+| R5  | linerate passes with the late framer                                    |
++-----+-------------------------------------------------------------------------+
+| R6  | reset_dsp, reset_otn and reset_cfg pass, with the handshake assertions  |
++-----+-------------------------------------------------------------------------+
+| R7  | reset runs pass; the sync variant passed 8 of 8 runs (4 seeds each)     |
++-----+-------------------------------------------------------------------------+
+| R8  | reset_cfg passes after one and after two writes                         |
++-----+-------------------------------------------------------------------------+
+| R9  | sign-off hold in mode shift at FF: +7.3 ps                              |
++-----+-------------------------------------------------------------------------+
+| R10 | first global route: 13 edges in the east zone over by one or two tracks |
+|     | of the adjusted capacity, all with free tracks left; detailed routing   |
+|     | ended with no violation. Not met as written                             |
++-----+-------------------------------------------------------------------------+
+| R11 | insertion delay 258.8, 347.0 and 251.7 ps with SLVT tree cells; setup   |
+|     | at SS +130.5 ps                                                         |
++-----+-------------------------------------------------------------------------+
+| R12 | static drop 1.40% on VDD and 1.34% on VSS at the Liberty's macro power  |
++-----+-------------------------------------------------------------------------+
+| R13 | the floorplan check reads the starting utilization on the placed design |
+|     | and fails on its bad case                                               |
++-----+-------------------------------------------------------------------------+
+| C1  | reset runs and the sync variant pass; the phase-3 check survives as     |
+|     | mutant 92, which no run can provoke (*RXDF verification*, section 2)    |
++-----+-------------------------------------------------------------------------+
+| C2  | reset_dsp passes with zero completion and FRAMES_ZEROED                 |
++-----+-------------------------------------------------------------------------+
+| C3  | reset_otn passes with the flush at a frame boundary                     |
++-----+-------------------------------------------------------------------------+

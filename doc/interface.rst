@@ -24,57 +24,57 @@ The block has the ports below. Every input of the decoder stream, the column
 port and AXI4-Lite is sampled by a register next to its pin, and every output
 of these interfaces comes straight from a register.
 
-+---------------------+-----+-------+---------+--------------------------------------------+
-| Port                | Dir | Width | Clock   | Function                                   |
-+=====================+=====+=======+=========+============================================+
-| clk_dsp             | in  | 1     |         | 1.125 GHz, decoder side                    |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| clk_otn             | in  | 1     |         | 1.0 GHz, framer side, asynchronous         |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| clk_cfg             | in  | 1     |         | 562.5 MHz, 1:2 and edge-aligned to clk_dsp |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| rst_dsp_n           | in  | 1     | async   | reset of the clk_dsp domain, active low    |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| rst_otn_n           | in  | 1     | async   | reset of the clk_otn domain, active low    |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| rst_cfg_n           | in  | 1     | async   | reset of the clk_cfg domain, active low    |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| s_axis_tdata        | in  | 512   | clk_dsp | stream data                                |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| s_axis_tvalid       | in  | 1     | clk_dsp | stream valid                               |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| s_axis_tready       | out | 1     | clk_dsp | stream ready                               |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| s_axis_tlast        | in  | 1     | clk_dsp | last word of a frame                       |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| s_axis_tuser        | in  | 1     | clk_dsp | descriptor beat                            |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| col_data            | out | 512   | clk_otn | column word                                |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| col_valid           | out | 1     | clk_otn | col_data holds a column word               |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| col_sof             | out | 1     | clk_otn | first column word of a frame               |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| col_eof             | out | 1     | clk_otn | last column word of a frame                |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| col_otucn           | out | 3     | clk_otn | n of the frame being delivered or offered  |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| col_avail           | out | 1     | clk_otn | a frame is ready to start                  |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| col_req             | in  | 1     | clk_otn | frame-start request                        |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| s_axil_aw*, w*, b*  |     |       | clk_cfg | AXI4-Lite write channels, 12-bit address   |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| s_axil_ar*, r*      |     |       | clk_cfg | AXI4-Lite read channels                    |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| irq                 | out | 1     | clk_cfg | interrupt, active high level               |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| scan_en             | in  | 1     | all     | scan shift enable                          |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| test_mode           | in  | 1     | all     | holds internal resets released             |
-+---------------------+-----+-------+---------+--------------------------------------------+
-| scan_in, scan_out   | i/o | 16    | all     | scan chains                                |
-+---------------------+-----+-------+---------+--------------------------------------------+
++--------------------+-----+-------+---------+--------------------------------------------+
+| Port               | Dir | Width | Clock   | Function                                   |
++====================+=====+=======+=========+============================================+
+| clk_dsp            | in  | 1     |         | 1.125 GHz, decoder side                    |
++--------------------+-----+-------+---------+--------------------------------------------+
+| clk_otn            | in  | 1     |         | 1.0 GHz, framer side, asynchronous         |
++--------------------+-----+-------+---------+--------------------------------------------+
+| clk_cfg            | in  | 1     |         | 562.5 MHz, 1:2 and edge-aligned to clk_dsp |
++--------------------+-----+-------+---------+--------------------------------------------+
+| rst_dsp_n          | in  | 1     | async   | reset of the clk_dsp domain, active low    |
++--------------------+-----+-------+---------+--------------------------------------------+
+| rst_otn_n          | in  | 1     | async   | reset of the clk_otn domain, active low    |
++--------------------+-----+-------+---------+--------------------------------------------+
+| rst_cfg_n          | in  | 1     | async   | reset of the clk_cfg domain, active low    |
++--------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tdata       | in  | 512   | clk_dsp | stream data                                |
++--------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tvalid      | in  | 1     | clk_dsp | stream valid                               |
++--------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tready      | out | 1     | clk_dsp | stream ready                               |
++--------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tlast       | in  | 1     | clk_dsp | last word of a frame                       |
++--------------------+-----+-------+---------+--------------------------------------------+
+| s_axis_tuser       | in  | 1     | clk_dsp | descriptor beat                            |
++--------------------+-----+-------+---------+--------------------------------------------+
+| col_data           | out | 512   | clk_otn | column word                                |
++--------------------+-----+-------+---------+--------------------------------------------+
+| col_valid          | out | 1     | clk_otn | col_data holds a column word               |
++--------------------+-----+-------+---------+--------------------------------------------+
+| col_sof            | out | 1     | clk_otn | first column word of a frame               |
++--------------------+-----+-------+---------+--------------------------------------------+
+| col_eof            | out | 1     | clk_otn | last column word of a frame                |
++--------------------+-----+-------+---------+--------------------------------------------+
+| col_otucn          | out | 3     | clk_otn | n of the frame being delivered or offered  |
++--------------------+-----+-------+---------+--------------------------------------------+
+| col_avail          | out | 1     | clk_otn | a frame is ready to start                  |
++--------------------+-----+-------+---------+--------------------------------------------+
+| col_req            | in  | 1     | clk_otn | frame-start request                        |
++--------------------+-----+-------+---------+--------------------------------------------+
+| s_axil_aw*, w*, b* |     |       | clk_cfg | AXI4-Lite write channels, 12-bit address   |
++--------------------+-----+-------+---------+--------------------------------------------+
+| s_axil_ar*, r*     |     |       | clk_cfg | AXI4-Lite read channels                    |
++--------------------+-----+-------+---------+--------------------------------------------+
+| irq                | out | 1     | clk_cfg | interrupt, active high level               |
++--------------------+-----+-------+---------+--------------------------------------------+
+| scan_en            | in  | 1     | all     | scan shift enable                          |
++--------------------+-----+-------+---------+--------------------------------------------+
+| test_mode          | in  | 1     | all     | holds internal resets released             |
++--------------------+-----+-------+---------+--------------------------------------------+
+| scan_in, scan_out  | i/o | 16    | all     | scan chains                                |
++--------------------+-----+-------+---------+--------------------------------------------+
 
 AXI4-Lite uses awaddr[11:0], awvalid, awready, wdata[31:0], wstrb[3:0],
 wvalid, wready, bresp[1:0], bvalid, bready, araddr[11:0], arvalid, arready,
@@ -105,26 +105,27 @@ its clock. In test mode (test_mode = 1) the internal resets are held released.
 
 The table below gives what a reset of one domain alone does.
 
-+-----------+---------------------------------------------------------------------+
-| Reset     | Effect                                                              |
-+===========+=====================================================================+
-| rst_dsp_n | s_axis_tready is 0 during reset. The dsp side's counters, sticky    |
-|           | interrupt bits and pipeline are cleared. The elastic buffer and the |
-|           | descriptor queue are flushed (section 7). After the reset the input |
-|           | discards body words until the next descriptor beat. The column side |
-|           | completes a frame that it has started with zero words (section 6.4).|
-+-----------+---------------------------------------------------------------------+
-| rst_otn_n | col_valid, col_sof, col_eof, col_avail and col_otucn are 0 during   |
-|           | reset. A column frame in progress ends without col_eof: the framer  |
-|           | shares this reset and discards its partial frame. The buffer and    |
-|           | queue are flushed (section 7), and the dsp side discards every frame|
-|           | whose descriptor it accepted before the flush ends.                 |
-+-----------+---------------------------------------------------------------------+
-| rst_cfg_n | AXI4-Lite accepts nothing during reset. CTRL and IRQ_ENABLE return  |
-|           | to their reset values, which take effect on the dsp side at once and|
-|           | on the otn side within 40 clk_cfg cycles. Counters and the dsp and  |
-|           | otn sticky bits belong to their own domains and keep their values.  |
-+-----------+---------------------------------------------------------------------+
++-----------+----------------------------------------------------------------------+
+| Reset     | Effect                                                               |
++===========+======================================================================+
+| rst_dsp_n | s_axis_tready is 0 during reset. The dsp side's counters, sticky     |
+|           | interrupt bits and pipeline are cleared. The elastic buffer and the  |
+|           | descriptor queue are flushed (section 7). After the reset the input  |
+|           | discards body words until the next descriptor beat. The column side  |
+|           | completes a frame that it has started with zero words (section 6.4). |
++-----------+----------------------------------------------------------------------+
+| rst_otn_n | col_valid, col_sof, col_eof, col_avail and col_otucn are 0 during    |
+|           | reset. A column frame in progress ends without col_eof: the framer   |
+|           | shares this reset and discards its partial frame. The buffer and     |
+|           | queue are flushed (section 7), and the dsp side discards every frame |
+|           | whose descriptor it accepted before the flush ends.                  |
++-----------+----------------------------------------------------------------------+
+| rst_cfg_n | AXI4-Lite accepts nothing during reset. CTRL and IRQ_ENABLE return   |
+|           | to their reset values, which take effect on the dsp side at once and |
+|           | on the otn side within 40 clk_cfg cycles. The otn sticky bits, held  |
+|           | in clk_cfg, are cleared. Counters and the dsp sticky bits belong to  |
+|           | their own domains and keep their values.                             |
++-----------+----------------------------------------------------------------------+
 
 4. Decoder stream
 =================
@@ -136,17 +137,17 @@ Each frame starts with one descriptor beat (s_axis_tuser = 1) and continues
 with body words (s_axis_tuser = 0). s_axis_tlast marks the last body word. The
 descriptor beat carries the fields below; the other bits are ignored.
 
-+----------------+-------+-----------------------------+--------------+
-| Field          | Bits  | Meaning                     | Valid range  |
-+================+=======+=============================+==============+
-| I              | 15:0  | information bits per block  | 32 to 65,535 |
-+----------------+-------+-----------------------------+--------------+
-| S              | 31:16 | shortened positions a block | 0 to 65,535  |
-+----------------+-------+-----------------------------+--------------+
-| P              | 47:32 | pad positions a block       | 0 to 65,535  |
-+----------------+-------+-----------------------------+--------------+
-| n              | 50:48 | OTUCn size                  | 2, 3 or 4    |
-+----------------+-------+-----------------------------+--------------+
++-------+-------+-----------------------------+--------------+
+| Field | Bits  | Meaning                     | Valid range  |
++=======+=======+=============================+==============+
+| I     | 15:0  | information bits per block  | 32 to 65,535 |
++-------+-------+-----------------------------+--------------+
+| S     | 31:16 | shortened positions a block | 0 to 65,535  |
++-------+-------+-----------------------------+--------------+
+| P     | 47:32 | pad positions a block       | 0 to 65,535  |
++-------+-------+-----------------------------+--------------+
+| n     | 50:48 | OTUCn size                  | 2, 3 or 4    |
++-------+-------+-----------------------------+--------------+
 
 The body is a sequence of positions numbered from 0. Position p is bit
 (p mod 512) of body word floor(p / 512), so bit 0 comes first. The positions
@@ -212,7 +213,7 @@ counted (section 8.3) and sets its interrupt bit.
 | information bit, also on    | made, one per cycle. FRAMES_PADDED counts it.             |
 | the descriptor beat)        |                                                           |
 +-----------------------------+-----------------------------------------------------------+
-| Late tlast (no tlast on the | The rest of that word and the body words after it, up to |
+| Late tlast (no tlast on the | The rest of that word and the body words after it, up to  |
 | word holding the last       | and including tlast, are discarded. A descriptor beat     |
 | information bit)            | among them starts the next frame. FRAMES_TRUNCATED counts |
 |                             | the frame, WORDS_DISCARDED the extra words.               |
@@ -341,52 +342,58 @@ read may be outstanding together, and they do not wait for each other. If a
 read and a write to one register are accepted in the same cycle, the read
 returns the value from before the write. wstrb selects the bytes written.
 An address outside the map gives SLVERR and reads 0. Reserved bits read 0.
+Writes to read-only registers answer OKAY and change nothing. A write may
+wait a few cycles, with awready at 0, after a CTRL write, after a CLEAR of
+the otn counters, or after a cfg reset, while the value crosses to the otn
+side. bready and rready reach the bvalid and rvalid registers through one
+gate, because AXI requires valid to fall in the cycle after the handshake;
+every other port of the interface has its register next to the pin.
 
 8.2 Map
 -------
 
 The registers are listed below.
 
-+---------+-------------+--------+---------------------------------------------------+
-| Offset  | Name        | Access | Fields                                            |
-+=========+=============+========+===================================================+
-| 0x000   | ID          | RO     | 0x5258_4446                                       |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x004   | CTRL        | RW     | [0] RX_ENABLE (reset 1), [1] COL_ENABLE (reset 1) |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x008   | STATUS      | RO     | [0] DSP_FLUSH, [1] OTN_FLUSH, [2] COL_AVAIL,      |
-|         |             |        | [3] COL_ACTIVE, [15:8] BUFFER_LEVEL               |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x00C   | IRQ_STATUS  | RW1C   | sticky bits, section 8.4                          |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x010   | IRQ_ENABLE  | RW     | one enable per IRQ_STATUS bit, reset 0            |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x014   | CLEAR       | WO     | [0] clears the dsp counters, [1] the otn counters |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x020   | FRAMES_IN   | RO     | descriptors accepted in range (dsp)               |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x024   | FRAMES_PADDED | RO   | frames completed with pad words (dsp)             |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x028   | FRAMES_TRUNCATED | RO | frames cut at their last information bit (dsp)   |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x02C   | DESC_ERRORS | RO     | descriptors out of range (dsp)                    |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x030   | WORDS_DISCARDED | RO | body words discarded (dsp)                        |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x034   | FRAMES_DROPPED | RO  | frames discarded by a flush (dsp)                 |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x038   | LAST_DESC0  | RO     | [15:0] I, [31:16] S of the last accepted frame    |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x03C   | LAST_DESC1  | RO     | [15:0] P, [18:16] n of the last accepted frame    |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x040   | FRAMES_OUT  | RO     | column frames ended with col_eof (otn)            |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x044   | FRAMES_ZEROED | RO   | column frames completed with zeros (otn)          |
-+---------+-------------+--------+---------------------------------------------------+
-| 0x048   | REQ_IGNORED | RO     | requests ignored (otn)                            |
-+---------+-------------+--------+---------------------------------------------------+
++--------+------------------+--------+---------------------------------------------------+
+| Offset | Name             | Access | Fields                                            |
++========+==================+========+===================================================+
+| 0x000  | ID               | RO     | 0x5258_4446                                       |
++--------+------------------+--------+---------------------------------------------------+
+| 0x004  | CTRL             | RW     | [0] RX_ENABLE (reset 1), [1] COL_ENABLE (reset 1) |
++--------+------------------+--------+---------------------------------------------------+
+| 0x008  | STATUS           | RO     | [0] DSP_FLUSH, [1] OTN_FLUSH, [2] COL_AVAIL,      |
+|        |                  |        | [3] COL_ACTIVE, [15:8] BUFFER_LEVEL               |
++--------+------------------+--------+---------------------------------------------------+
+| 0x00C  | IRQ_STATUS       | RW1C   | sticky bits, section 8.4                          |
++--------+------------------+--------+---------------------------------------------------+
+| 0x010  | IRQ_ENABLE       | RW     | one enable per IRQ_STATUS bit, reset 0            |
++--------+------------------+--------+---------------------------------------------------+
+| 0x014  | CLEAR            | WO     | [0] clears the dsp counters, [1] the otn counters |
++--------+------------------+--------+---------------------------------------------------+
+| 0x020  | FRAMES_IN        | RO     | descriptors accepted in range (dsp)               |
++--------+------------------+--------+---------------------------------------------------+
+| 0x024  | FRAMES_PADDED    | RO     | frames completed with pad words (dsp)             |
++--------+------------------+--------+---------------------------------------------------+
+| 0x028  | FRAMES_TRUNCATED | RO     | frames cut at their last information bit (dsp)    |
++--------+------------------+--------+---------------------------------------------------+
+| 0x02C  | DESC_ERRORS      | RO     | descriptors out of range (dsp)                    |
++--------+------------------+--------+---------------------------------------------------+
+| 0x030  | WORDS_DISCARDED  | RO     | body words discarded (dsp)                        |
++--------+------------------+--------+---------------------------------------------------+
+| 0x034  | FRAMES_DROPPED   | RO     | frames discarded by a flush (dsp)                 |
++--------+------------------+--------+---------------------------------------------------+
+| 0x038  | LAST_DESC0       | RO     | [15:0] I, [31:16] S of the last accepted frame    |
++--------+------------------+--------+---------------------------------------------------+
+| 0x03C  | LAST_DESC1       | RO     | [15:0] P, [18:16] n of the last accepted frame    |
++--------+------------------+--------+---------------------------------------------------+
+| 0x040  | FRAMES_OUT       | RO     | column frames ended with col_eof (otn)            |
++--------+------------------+--------+---------------------------------------------------+
+| 0x044  | FRAMES_ZEROED    | RO     | column frames completed with zeros (otn)          |
++--------+------------------+--------+---------------------------------------------------+
+| 0x048  | REQ_IGNORED      | RO     | requests ignored (otn)                            |
++--------+------------------+--------+---------------------------------------------------+
 
-Counters are 32 bits wide and wrap. The dsp counters are read from clk_dsp
+Counters are 32 bits wide and wrap, and a reset of their domain clears them. The dsp counters are read from clk_dsp
 registers directly, because the two clocks are synchronous. The otn counters
 and status bits reach the register file as a held word with a synchronized
 toggle, and a change on the otn side shows within 40 clk_cfg cycles.
@@ -411,23 +418,23 @@ IRQ_STATUS holds the sticky bits below. A bit is set by its event and cleared
 by writing 1 to it; if both happen in one cycle, the bit stays set. irq is 1
 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1.
 
-+-----+------------------+---------------------------------------+--------+
-| Bit | Name             | Set when                              | Domain |
-+=====+==================+=======================================+========+
-| 0   | DESC_ERROR       | DESC_ERRORS counts                    | dsp    |
-+-----+------------------+---------------------------------------+--------+
-| 1   | FRAME_PADDED     | FRAMES_PADDED counts                  | dsp    |
-+-----+------------------+---------------------------------------+--------+
-| 2   | FRAME_TRUNCATED  | FRAMES_TRUNCATED counts               | dsp    |
-+-----+------------------+---------------------------------------+--------+
-| 3   | WORDS_DISCARDED  | WORDS_DISCARDED counts                | dsp    |
-+-----+------------------+---------------------------------------+--------+
-| 4   | FRAME_DROPPED    | FRAMES_DROPPED counts                 | dsp    |
-+-----+------------------+---------------------------------------+--------+
-| 5   | REQ_IGNORED      | REQ_IGNORED counts                    | otn    |
-+-----+------------------+---------------------------------------+--------+
-| 6   | FRAME_ZEROED     | FRAMES_ZEROED counts                  | otn    |
-+-----+------------------+---------------------------------------+--------+
++-----+-----------------+-------------------------+--------+
+| Bit | Name            | Set when                | Domain |
++=====+=================+=========================+========+
+| 0   | DESC_ERROR      | DESC_ERRORS counts      | dsp    |
++-----+-----------------+-------------------------+--------+
+| 1   | FRAME_PADDED    | FRAMES_PADDED counts    | dsp    |
++-----+-----------------+-------------------------+--------+
+| 2   | FRAME_TRUNCATED | FRAMES_TRUNCATED counts | dsp    |
++-----+-----------------+-------------------------+--------+
+| 3   | WORDS_DISCARDED | WORDS_DISCARDED counts  | dsp    |
++-----+-----------------+-------------------------+--------+
+| 4   | FRAME_DROPPED   | FRAMES_DROPPED counts   | dsp    |
++-----+-----------------+-------------------------+--------+
+| 5   | REQ_IGNORED     | REQ_IGNORED counts      | otn    |
++-----+-----------------+-------------------------+--------+
+| 6   | FRAME_ZEROED    | FRAMES_ZEROED counts    | otn    |
++-----+-----------------+-------------------------+--------+
 
 The dsp bits are held in clk_dsp and cleared by a dsp reset. The otn bits are
 held in clk_cfg, set when the otn count received changes other than by CLEAR,

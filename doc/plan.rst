@@ -177,7 +177,10 @@ clock group.
 ====================
 
 Ports are named by interface, and each interface lies on one edge. Every port
-of the three data interfaces has a register next to its pin.
+of the three data interfaces has a register next to its pin, except
+s_axil_bready and s_axil_rready, which reach the bvalid and rvalid registers
+through one gate because AXI requires valid to fall in the cycle after the
+handshake. Their budget of 890 ps leaves most of the clk_cfg period for it.
 
 +-------------------+--------------------------------+---------+-------+-------------------+
 | Prefix            | Interface                      | Clock   | Edge  | Input and output  |
