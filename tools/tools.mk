@@ -60,7 +60,8 @@ endef
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder, found when it runs, with its inputs one level below.
 EQ_WORK = $(FLOW_BUILD)/eqcheck
-EQ_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)) \
+# Placement repair may use SLVT cells, so both flavours are read
+EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 EQ_LIB_LIST = $(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(EQ_LIBS),'$(lib)'))
