@@ -110,15 +110,21 @@ foreach inst $row {
   odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
 
   set gap_lx [expr { $x + $width }]
-  set top    [expr { $core_ly + $height }]
   if { $index % 2 == 0 } {
-    set blockage [odb::dbBlockage_create $block [expr { round($gap_lx * $dbu) }] \
-      [expr { round($core_ly * $dbu) }] [expr { round(($gap_lx + $channel) * $dbu) }] \
-      [expr { round($top * $dbu) }]]
-    $blockage setSoft
     set x [expr { $gap_lx + $channel }]
   } else {
     set x [expr { $gap_lx + $back_gap }]
   }
   incr index
+}
+
+# A soft blockage fills each pin channel from one macro of the pair to the
+# other. It is drawn after both are placed, because the track shift moves the
+# east macro of a pair by up to a pitch.
+for { set index 0 } { $index < [llength $row] } { incr index 2 } {
+  set west [[lindex $row $index] getBBox]
+  set east [[lindex $row [expr { $index + 1 }]] getBBox]
+  set top  [expr { max([$west yMax], [$east yMax]) }]
+  set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] $top]
+  $blockage setSoft
 }
