@@ -1,0 +1,47 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of the layout runs of rxdf
+.. ----------------------------------------------------------------------------
+
+=========
+RXDF runs
+=========
+
+1. Runs
+=======
+
+The table lists every run of the flow that decided something, with its record.
+Setup is judged at SS and hold at SS and FF, with 5% OCV and the clock
+uncertainties. Placement runs have ideal clocks, and their setup slack is that
+of clk_dsp, the worst clock. Clock tree runs give the flow's own estimate at
+the end of the clock step, worst over all clocks. Sign-off runs give the
+extracted timing of ``signoff run`` over both modes and all corners. Overflow
+counts tracks over the global router's adjusted capacity, and DRC the
+router's violations at the end of detailed routing. Area is the standard-cell
+area without taps, fillers and macros.
+
+=====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
+Run                    Stage         Setup WNS  TNS    Hold WNS    DRC           Overflow    Area (um2)  Timing
+=====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
+first_placement (a)    placement     -          -      not run     not run       -           -           -
+first_placement (b)    global route  +63 ps     0      not run     not run       40 tracks   10,354      flow
+clock_tree (a)         clock tree    -3 ps      -5     -48 ps      not run       -           -           flow
+clock_tree (b)         clock tree    +138 ps    0      +7 ps       not run       -           -           flow
+clock_tree (c)         route         +90 ps     0      +10 ps      1,139         42 tracks   -           flow
+clock_tree (d)         GDS           +149 ps    0      -43 ps      0             34 tracks   -           sign-off
+clock_tree (e)         GDS           +157 ps    0      +9 ps       0             -           -           flow
+bank_pins (a) to (e)   route         -          -      -           927 to 1,214  -           -           -
+bank_pins (f)          GDS           +149 ps    0      +5 ps       0             -           -           sign-off
+signoff_first (a)      GDS           +154 ps    0      +1.5 ps     120           -           8,601       sign-off
+signoff_first (b)      GDS           +131 ps    0      -1.1 ps     0             -           8,615       sign-off
+signoff_first (c)      GDS           +131 ps    0      +7.3 ps     0             -           8,683       sign-off
+release                GDS           +131 ps    0      +7.3 ps     0             -           8,683       sign-off
+=====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
+
+Run (a) of the first placement stopped in the scan step and gave no figures.
+The overflow of its run (b) lies on 37 gcell edges. Clock tree (a) stopped its
+hold repair at the buffer limit with misses left. Clock tree (c) and bank pins
+(a) to (e) were left with router violations at the banks' pins, and no timing
+was run on them. The sign-off runs (a) to (c) are the whole runs of the first
+sign-off record, and DRC there is the sign-off deck's count. Run (c) is the
+final layout, whose clock offsets were trimmed and hold repaired on the
+extracted layout after detailed routing.
