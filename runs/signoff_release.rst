@@ -69,3 +69,17 @@ the east macro of each pair. The project's checks on that layout gave the
 same figures as on the released one: hold-fix area 7.34%, SLVT share 2.74%,
 insertion delay 258.8, 347.0 and 251.7 ps, and every offset as in the clock
 tree document.
+
+A whole sign-off run on that rebuilt layout passed the same 28 checks, with
+the same main figures (setup +130.5 ps, hold +7.3 ps, die area 21,179 um2,
+the three goals met). Its ``record`` check failed only because commit
+19887f9 did not yet hold runs/signoff.csv:
+
+::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rxdf: run once with --record, and commit it
+   SIGNOFF FAIL rxdf (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The file has been committed since, with the figures of run ``release``.
+
