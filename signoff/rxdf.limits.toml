@@ -103,3 +103,9 @@ max    = 956
 [[goal]]
 figure = "bench_input_stall_cycles"
 max    = 0
+
+# Outline frozen at RTL freeze: 4:1 die of 291.06 by 72.765 um from 52%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 21179.0

@@ -117,13 +117,3 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
           "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
           "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "registers are word aligned, so address bits 1 and 0 are ignored; every writable field lies in bits 6 to 0, so the upper data bits and their strobes are not read"
-
-# ============================================================================
-# Frozen outline
-# ============================================================================
-
-# The outline was derived from 52% starting utilization at RTL freeze:
-# die 291.06 by 72.765 um
-[[goal]]
-figure = "die_area_um2"
-max    = 21179.0
