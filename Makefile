@@ -11,6 +11,7 @@ FLOW_BUILD  := $(abspath build/flow)
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 RTL_FILES   ?= $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 FLOW_SDC    ?= constraints/rxdf.sdc
+OFFSETS_SDC := constraints/offsets.sdc
 
 include tools/tools.mk
 include tools/xcheck.mk
@@ -29,7 +30,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/s
                     flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/export.tcl
 GROUTE_INPUTS    := flow/global_route.tcl flow/report_timing.tcl
-CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish.tcl constraints/offsets.sdc \
+CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl $(OFFSETS_SDC) \
                     tools/trunk_routing.tcl tools/estimate_rules.tcl
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
@@ -50,7 +51,7 @@ update_key = mkdir -p $(dir $(1)) && \
 	{ cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
 
 $(FLOW_BUILD)/synth.key: FORCE
-	@$(call update_key,$@,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+	@$(call update_key,$@,$(RTL_FILES) $(FLOW_SDC) $(OFFSETS_SDC) tools/synth.tcl tools/tools.mk)
 
 $(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.key FORCE
 	@$(call update_key,$@,$< $(FLOORPLAN_INPUTS))
@@ -80,7 +81,7 @@ $(SYNTH_DIR)/rxdf.v: $(FLOW_BUILD)/synth.key
 	@test -f $(FLOW_SDC) || { echo "No constraints: $(FLOW_SDC)"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	$(call run_synthesis,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
-	cp $(FLOW_SDC) $(SYNTH_DIR)/rxdf.sdc
+	cat $(FLOW_SDC) $(OFFSETS_SDC) > $(SYNTH_DIR)/rxdf.sdc
 	cat $(SYNTH_DIR)/results.rpt
 
 # ----------------------------------------------------------------------------
@@ -190,11 +191,18 @@ $(VIEWS_DIR)/rxdf_fast.lib: $(FINAL_GDS) flow/views.tcl
 # Sign-off
 # ----------------------------------------------------------------------------
 # The project's own checks run first, on the same build, since sign-off copies
-# the layout at its start but reads the netlists and the GDS later on.
+# the layout at its start but reads the netlists and the GDS later on. Every
+# check runs, and any failure fails the target.
+OWN_CHECKS := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan
+
 signoff: $(FINAL_GDS)
-	status=0; \
-	for check in check-clocks check-holdfix check-vt check-scan; do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/rxdf.toml --out build/signoff/full || status=1; \
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "==== $$check: passed"; \
+	  else echo "==== $$check: failed"; status=1; fi; \
+	done; \
+	signoff run signoff/rxdf.toml --record --out build/signoff/full || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -234,7 +242,7 @@ SCAN_DIR   := $(FLOW_BUILD)/scan
 
 check-clocks: $(FINAL_DEF)
 	$(call run_layout_script,scripts/clock_report.tcl,$(CLOCK_CHECK) CLOCK_DESIGN=$(ORFS_RESULTS)/6_final.odb \
-	  CLOCK_OFFSETS=constraints/offsets.sdc CLOCK_TABLE=$(FLOW_BUILD)/clock_table.txt)
+	  CLOCK_OFFSETS=$(OFFSETS_SDC) CLOCK_TABLE=$(FLOW_BUILD)/clock_table.txt)
 
 # The case plans an offset that the tree does not give; the check must fail on it.
 check-clocks-bad: $(FINAL_DEF)

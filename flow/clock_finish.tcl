@@ -140,10 +140,28 @@ proc delay_ahead { iterm name } {
   $iterm connect [[$delay findITerm Y] getNet]
 }
 
+# Delay buffer ahead of an input pin removed, if the pin has one
+proc remove_delay_ahead { iterm } {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    set delay [$other getInst]
+    if { [$other isOutputSignal] && [string match *_delay_* [$delay getName]] } {
+      set upstream [[$delay findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upstream
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      return 1
+    }
+  }
+  return 0
+}
+
 # An early branch gets delay buffers ahead of it, several at once while it
-# is far off, since each gives 10 to 15 ps at the slow corner. Where a
-# branch lands late even from the clock port, the clock's registers are
-# delayed instead, by buffers between the port and the rest of the tree.
+# is far off, since each gives 10 to 15 ps at the slow corner. A branch that
+# overshoots loses its last buffer again. Only where a branch lands late even
+# from the clock port are the clock's registers delayed instead, by buffers
+# between the port and the rest of the tree.
 set padding 0
 for { set round 0 } { $round < 16 } { incr round } {
   estimate_parasitics -placement
@@ -156,7 +174,11 @@ for { set round 0 } { $round < 16 } { incr round } {
     lassign $item branch clock
     set error [branch_error $item $latency_of]
     if { $error > 3.0 } {
-      lappend late_clocks $clock
+      if { [remove_delay_ahead [$branch findITerm A]] } {
+        incr added
+      } else {
+        lappend late_clocks $clock
+      }
     } elseif { $error < -7.0 } {
       set count [expr { max(1, int((-$error - 4.0) / 14.0)) }]
       for { set step 0 } { $step < $count } { incr step } {
@@ -198,6 +220,55 @@ foreach item $branches {
     [expr { $low - [dict get $latency_of $clock] }] [expr { $high - [dict get $latency_of $clock] }]]
 }
 puts "Clock offset: $padding delay buffers"
+
+# ----------------------------------------------------------------------------
+# Macro clock pins without an offset
+# ----------------------------------------------------------------------------
+# Each goes on the nearest leaf net of its clock's tree that no clock gate
+# follows, so that it is clocked with the registers around it.
+set offset_pins [dict create]
+foreach entry $offsets {
+  foreach pin [lindex $entry 2] {
+    dict set offset_pins $pin 1
+  }
+}
+set hung 0
+foreach entry $::released_clock_pins {
+  lassign $entry pin_name source_name
+  if { [dict exists $offset_pins $pin_name] } {
+    continue
+  }
+  set iterm [pin_iterm $pin_name]
+  lassign [iterm_location $iterm] pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach tree_net [clock_tree_nets [$block findNet $source_name]] {
+    set net [lindex $tree_net 0]
+    set registers 0
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] &&
+           [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]] } {
+        incr registers
+      }
+    }
+    if { $registers == 0 || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    lassign [tree_net_driver $net] arrival x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 924 "No leaf of $source_name for $pin_name."
+  }
+  $iterm connect $best
+  incr hung
+}
+estimate_parasitics -placement
+puts "Clock tree: $hung macro clock pins hung on leaves"
 
 # ----------------------------------------------------------------------------
 # clk_cfg balanced to clk_dsp
@@ -268,6 +339,11 @@ foreach clock [all_clocks] {
 set ::trunk_nets $trunk_nets
 source $::env(TRUNK_ROUTING_TCL)
 puts "Clock tree: [llength $trunk_nets] trunk nets on M6 and M7"
+
+# ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+source $::env(DESIGN_DIR)/scan_order.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree, timing repair

@@ -7,12 +7,30 @@ source $::env(DESIGN_DIR)/clock_tree.tcl
 # would build a tree for wires nearly three times as resistive as M5.
 set_wire_rc -clock -layer M5
 
+# Planned offsets
+# Placement timed them as latencies on the offset pins. They are taken off
+# before the tree is built, since a latency on a pin would stand in for the
+# propagated arrival there. The clock finish step builds them instead.
+foreach entry [read_clock_offsets $::env(CLOCK_OFFSETS_FILE)] {
+  unset_clock_latency -clock [get_clocks [lindex $entry 0]] [get_pins [lindex $entry 2]]
+}
+set written $::env(RESULTS_DIR)/4_offsets_removed.sdc
+write_sdc -no_timestamp $written
+set stream [open $written r]
+set text [read $stream]
+close $stream
+file delete $written
+if { [string first set_clock_latency $text] >= 0 } {
+  utl::error FLW 925 "A planned offset is still set as a latency ahead of the clock tree."
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
 # Left on their nets, the ten macros would get a tree of their own, clocked
 # far from their registers. Their clock pins are taken off here and hung on the
-# register trees once these are built, each at its planned offset.
+# register trees once these are built, each at its planned offset or, with
+# none planned, on a leaf of its tree.
 set ::released_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -42,12 +60,18 @@ puts "Clock tree: [llength $::released_clock_pins] macro clock pins released"
 # asks of each port that switches. Placement leaves ports bare, and only the
 # hold repair later puts buffers on some of them. The buffers are kept from
 # the repairs, which remove buffers they find on paths with slack.
+# Clock pins are left bare: the tree's root buffer stands at each of them,
+# and a port buffer ahead of it would add two stages to every register.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set count  0
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$bterm getName] in $clock_ports } {
     continue
   }
   set bare 0

@@ -2,18 +2,43 @@
 # clock_tree.tcl : clock offsets, tree nets and latencies
 # ----------------------------------------------------------------------------
 
-# Offsets of constraints/offsets.sdc, as a list of {clock offset pin_names}
+# Offsets of constraints/offsets.sdc, as a list of {clock offset pin_names}.
+# The file states each offset as set_clock_latency on the offset pins. Its
+# statements are collected here in place of being applied, since the tree
+# builder takes no latency on pins.
 proc read_clock_offsets { file } {
   set ::clock_offsets {}
-  proc ::set_clock_offset { args } {
-    array set option $args
-    set names [lmap pin $option(-pins) { get_full_name $pin }]
-    if { [llength $names] == 0 } {
-      utl::error FLW 921 "Clock offset on $option(-clock) matches no pin."
+  rename ::set_clock_latency ::set_clock_latency_applied
+  proc ::set_clock_latency { args } {
+    set clock ""
+    set words {}
+    for { set index 0 } { $index < [llength $args] } { incr index } {
+      set word [lindex $args $index]
+      if { $word == "-clock" } {
+        incr index
+        set clock [get_property [lindex [get_clocks [lindex $args $index]] 0] name]
+      } elseif { [string index $word 0] == "-" && ![string is double -strict $word] } {
+        utl::error FLW 922 "Clock offset file: option $word is not read here."
+      } else {
+        lappend words $word
+      }
     }
-    lappend ::clock_offsets [list $option(-clock) $option(-offset) $names]
+    lassign $words offset pins
+    set names [lmap pin $pins { get_full_name $pin }]
+    if { $clock == "" || [llength $words] != 2 || ![string is double -strict $offset] } {
+      utl::error FLW 923 "Clock offset file: set_clock_latency needs -clock, a delay and pins."
+    }
+    if { [llength $names] == 0 } {
+      utl::error FLW 921 "Clock offset on $clock matches no pin."
+    }
+    lappend ::clock_offsets [list $clock $offset $names]
   }
-  source $file
+  set status [catch { source $file } message]
+  rename ::set_clock_latency ""
+  rename ::set_clock_latency_applied ::set_clock_latency
+  if { $status } {
+    error $message
+  }
   return $::clock_offsets
 }
 

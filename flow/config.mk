@@ -76,7 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_BUFFERS     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_SL
-export PORT_BUFFER            = BUFx2_ASAP7_75t_L
+# The port buffers give the inputs about 30 ps of their hold at FF, since the
+# budgets allow the neighbours no hold time of their own.
+export PORT_BUFFER            = HB4xp67_ASAP7_75t_L
 export EXTRACTION_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 export CTS_ARGS               = -buf_list {$(CLOCK_TREE_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER) \
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 40 \

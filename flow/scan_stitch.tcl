@@ -122,7 +122,7 @@ foreach entry [lsort -real -decreasing -index 1 $shares] {
 set dbu   [$block getDbUnitsPerMicron]
 set band  [expr { 10 * $dbu }]
 set chain 0
-set chain_map [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+set chain_map [open $::env(RESULTS_DIR)/scan_chains_placed.tsv w]
 puts $chain_map "# chain\tclock\tscan_in\tscan_out\tlength\tflops from scan_in to scan_out"
 foreach domain [lsort [dict keys $flops]] {
   set members [lsort -integer -index 1 [lmap item [dict get $flops $domain] {

@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] read_layout.tcl]
 
-# The repair names each buffer that it inserts for hold hold<N>. Filler,
-# decap and tap cells and the macros are not standard-cell area.
+# The repair names each buffer that it inserts for hold hold<N>. The port
+# buffers are delay cells, chosen for the hold of the inputs, so every delay
+# cell counts as hold-fix too. Filler, decap and tap cells and the macros are
+# not standard-cell area.
 set limit_pct 8.0
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -19,7 +21,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   set cell_area [expr { $cell_area + $area }]
-  if { [regexp {^hold[0-9]+$} [$inst getName]] } {
+  if { [regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^HB[0-9]} [$master getName]] } {
     set hold_area [expr { $hold_area + $area }]
     incr hold_count
     dict incr masters [$master getName]
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
 set share [expr { $cell_area == 0.0 ? 100.0 : 100.0 * $hold_area / $cell_area }]
 
 puts [format "Standard cells: %.1f um2" $cell_area]
-puts [format "Hold buffers: %d cells, %.1f um2" $hold_count $hold_area]
+puts [format "Hold-fix cells: %d, %.1f um2" $hold_count $hold_area]
 dict for {name count} $masters {
   puts [format "  %-24s %6d" $name $count]
 }

@@ -5,10 +5,14 @@
 include = "signoff/rxdf.limits.toml"
 design  = "design.json"
 
+# Build folder of the layout, another one by -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rxdf.v"
-def   = "build/flow/orfs/results/asap7/rxdf/base/6_final.def"
-gds   = "build/flow/orfs/results/asap7/rxdf/base/6_final.gds"
+synth = "$flow/synth/rxdf.v"
+def   = "$flow/orfs/results/asap7/rxdf/base/6_final.def"
+gds   = "$flow/orfs/results/asap7/rxdf/base/6_final.gds"
 
 # ============================================================================
 # Modes
