@@ -37,7 +37,7 @@ FINAL_INPUTS     := flow/final_prepare.tcl
 
 .PHONY: all synth floorplan place groute images cts route gds views signoff equivalence early \
         check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
-        check-cells-bad check-scan check-scan-bad layout-image ci-flow clean FORCE
+        check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow clean FORCE
 all: groute
 
 # ----------------------------------------------------------------------------
@@ -193,7 +193,7 @@ $(VIEWS_DIR)/rxdf_fast.lib: $(FINAL_GDS) flow/views.tcl
 # The project's own checks run first, on the same build, since sign-off copies
 # the layout at its start but reads the netlists and the GDS later on. Every
 # check runs, and any failure fails the target.
-OWN_CHECKS := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan
+OWN_CHECKS := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
 
 signoff: $(FINAL_GDS)
 	@status=0; \
@@ -236,7 +236,14 @@ SLOW_LIBS := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLV
              $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+FAST_LIBS := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib.gz))) \
+             $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 CLOCK_CHECK = CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/rxdf.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+CENSUS_CHECK = CENSUS_LIBS="$(FAST_LIBS)" CENSUS_CORNER=FF CENSUS_SDC=constraints/rxdf.sdc \
+               PLATFORM_DIR=$(PLATFORM_DIR) EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 CHAIN_MAP  := $(ORFS_RESULTS)/scan_chains.tsv
 SCAN_DIR   := $(FLOW_BUILD)/scan
 
@@ -253,6 +260,20 @@ check-clocks-bad: $(FINAL_DEF)
 
 check-holdfix: $(FINAL_DEF)
 	$(call run_layout_script,scripts/holdfix_area.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb)
+
+# Cells by origin, and hold buffers by the endpoint class they serve at FF
+census: $(FINAL_DEF)
+	$(call run_layout_script,scripts/layout_census.tcl,$(CENSUS_CHECK) LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb \
+	  CENSUS_NETLIST=$(SYNTH_DIR)/rxdf.v CENSUS_TABLE=$(FLOW_BUILD)/census.txt)
+
+# One case has a hold buffer that feeds nothing and a cell of no known
+# origin, the other no hold buffer. The census must fail on both.
+census-bad:
+	@for case in rxdf_census rxdf_no_hold; do \
+	  $(call run_layout_script,scripts/layout_census.tcl,$(CENSUS_CHECK) \
+	    LAYOUT_DESIGN=tests/cases/census_bad/$$case.def LAYOUT_LEF="$(CELL_LEFS)") | grep -E "^(PASS|FAIL) census"; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "layout_census passed $$case"; exit 1; fi; \
+	  echo "layout_census failed on $$case, as it must"; done
 
 check-vt: $(FINAL_DEF)
 	$(call run_layout_script,scripts/vt_share.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb)

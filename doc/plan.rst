@@ -21,7 +21,7 @@ boundary. Registers are on 32-bit AXI4-Lite.
 The behaviour at the ports and registers is specified in *RXDF interface and
 behaviour*. This plan gives the structure, the floorplan, the clocking and the
 budgets behind it. The block is implemented flat as one level, ``rxdf``, in
-ASAP7. At about 48,000 placed cells and ten macros, one level keeps the 1 GHz
+ASAP7. At about 56,000 placed cells and ten macros, one level keeps the 1 GHz
 paths from the buffer to the rebuilder and the fill loop free of partition
 budgets, and lets each clock tree be balanced and offset as one. Flat timing
 across a hierarchy therefore does not apply.
@@ -62,35 +62,39 @@ timed and repaired.
 =====================
 
 The data flow is one pipeline in clk_dsp, the elastic buffer, and one
-pipeline in clk_otn. The units and their size estimates at K = 4 are listed
-below. Section 3 of the run records gives the counts of the first synthesis.
+pipeline in clk_otn. The units are listed below with the size estimated for
+each before the RTL, at K = 4, and the synthesized cells that each holds in
+the final layout, at K = 2. The register file's count includes the dsp event
+counters (u_dsp_events) and the otn status transfer (u_otn_status).
 
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| Unit                  | Domain | Function                                                    | Cells   |
-+=======================+========+=============================================================+=========+
-| input slice           | dsp    | port registers and skid register, pass window shift         | 1,600   |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| descriptor tracker    | dsp    | descriptor ranges, double buffer, information count, errors | 900     |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| fill map              | dsp    | up to K fill runs of each word, ahead of the data           | 2,500   |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| removal stage x K     | dsp    | removes one fill run a stage, selects replicated per lane   | 5,600   |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| merge                 | dsp    | 1024-bit accumulator, emits whole words                     | 8,500   |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| buffer write          | dsp    | write pointer, queue push, headroom                         | 600     |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| fill loop             | otn    | level, one-cycle read decision, read pointer                | 800     |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| rebuilder             | otn    | double-buffered group of n words, two-level interleave      | 8,900   |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| column output         | otn    | port registers, request capture, frame flags                | 600     |
-+-----------------------+--------+-------------------------------------------------------------+---------+
-| register file         | cfg    | AXI4-Lite, control, status, interrupts, otn transfers       | 1,500   |
-+-----------------------+--------+-------------------------------------------------------------+---------+
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| Unit               | Domain | Function                                                    | Estimate   | Layout          |
+|                    |        |                                                             | (K = 4)    | (K = 2)         |
++====================+========+=============================================================+============+=================+
+| input slice        | dsp    | port registers and skid register, pass window shift         | 1,600      | 3,578           |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| descriptor tracker | dsp    | descriptor ranges, double buffer, information count, errors | 900        | 2,269           |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| fill map           | dsp    | up to K fill runs of each word, ahead of the data           | 2,500      | 1,148           |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| removal stage x K  | dsp    | removes one fill run a stage, selects replicated per lane   | 5,600 each | 6,848 and 7,747 |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| merge              | dsp    | 1024-bit accumulator, emits whole words                     | 8,500      | 8,173           |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| buffer write       | dsp    | write pointer, queue push, headroom                         | 600        | 359             |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| fill loop          | otn    | level, one-cycle read decision, read pointer                | 800        | 493             |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| rebuilder          | otn    | double-buffered group of n words, two-level interleave      | 8,900      | 7,938           |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| column output      | otn    | port registers, request capture, frame flags                | 600        | 2,090           |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
+| register file      | cfg    | AXI4-Lite, control, status, interrupts, otn transfers       | 1,500      | 2,440           |
++--------------------+--------+-------------------------------------------------------------+------------+-----------------+
 
-K (NUM_REMOVAL_STAGES, 2 to 6) is the sizing parameter. It is set from the
-first synthesis to bring the placed instance count nearest 48,000.
+K (NUM_REMOVAL_STAGES, 2 to 6) is the sizing parameter. It was to be set
+from the first synthesis to bring the placed instance count nearest 48,000,
+and K = 2, the smallest value allowed, comes nearest (section 3.1).
 
 A word with r fill runs passes the removal stages in max(1, ceil(r / K))
 passes. A pass after the first starts at the first run it removes, so the
@@ -109,6 +113,66 @@ count that the input sees is up to two cycles old, so
 
 12 words at K = 4. The headroom costs no throughput while the framer reads,
 because the buffer then never fills.
+
+3.1 Placed size
+---------------
+
+The requirements estimate the block at about 48,000 placed standard cells.
+A removal stage takes about 7,300 cells in the layout instead of the
+estimated 5,600, because ASAP7 has no 2:1 multiplexer cell and each bit of a
+shifter level takes an AO32 cell and its share of the select inverters. At
+K = 2 the final layout holds 56,327 placed cells, 17% above the estimate. No
+logic is added to reach a size and no function is removed, so 56,327 stands
+as the block's size.
+
+The placed cells of the final layout are listed below by origin, as counted
+in the run record *Cell census and hold buffers by endpoint*, section 2.
+Logic is counted with the unit whose registers drive it. Tap and end cells
+are not counted as placed cells.
+
++------------------------------------------+--------+------------+
+| Origin                                   | Cells  | Area (um2) |
++==========================================+========+============+
+| synthesized logic                        | 32,333 | 3,393.2    |
++------------------------------------------+--------+------------+
+| scan flops                               | 10,807 | 3,941.0    |
++------------------------------------------+--------+------------+
+| synchronizer flops                       | 126    | 36.7       |
++------------------------------------------+--------+------------+
+| clock gates                              | 149    | 39.1       |
++------------------------------------------+--------+------------+
+| clock tree, branch and delay buffers     | 1,151  | 325.7      |
++------------------------------------------+--------+------------+
+| scan enable tree                         | 477    | 45.3       |
++------------------------------------------+--------+------------+
+| hold buffers                             | 8,007  | 635.2      |
++------------------------------------------+--------+------------+
+| timing repair buffers and logic          | 2,022  | 195.5      |
++------------------------------------------+--------+------------+
+| port buffers                             | 561    | 40.9       |
++------------------------------------------+--------+------------+
+| tie cells, one for each tied macro pin   | 694    | 30.4       |
++------------------------------------------+--------+------------+
+| placed cells                             | 56,327 | 8,683.0    |
++------------------------------------------+--------+------------+
+| tap and end cells, not counted           | 2,731  | 79.6       |
++------------------------------------------+--------+------------+
+| macros                                   | 10     | 2,715.3    |
++------------------------------------------+--------+------------+
+
+Synthesis gives 43,415 of the placed cells, clock gates included, against the
+37,100 that the unit estimates add up to at K = 2. The removal stages, the
+input slice, whose three 512-bit registers alone take 1,536 flops, the
+descriptor tracker and the column output lie above their estimates, and the
+fill map, the merge and the rebuilder below. The rebuilder and the column
+output share the interleave's OR bus, so their split rests on the counting
+rule, and together they hold 10,028 cells against 9,500 estimated. The flops
+number 10,933 against about 11,700 estimated at K = 4.
+
+The layout's own steps add 12,912 cells. Hold buffers are the largest part,
+635 um2 or 7.34% of the standard-cell area, and three quarters of them serve
+scan inputs and nearly a fifth the input ports (run record *Cell census and
+hold buffers by endpoint*, section 3).
 
 4. Frame handling
 =================
@@ -212,15 +276,18 @@ carry shift data.
 The outline is 4:1, with the long edges on the south (decoder) and north
 (framer). The core is sized at 52% starting utilization: the standard-cell
 area of the netlist at the start of placement (scan flops in, before any
-repair or tree buffer) plus the macro area, over the core area. With the plan's
-estimate of 0.365 um2 for each of about 11,700 scan flops, 0.12 um2 for each
-of the other 36,000 cells and 2,716 um2 of macros,
+repair or tree buffer) plus the macro area, over the core area. The netlist
+at K = 2 holds 10,807 scan flops of 0.365 um2 (SDFHx1) and 33,289 other
+cells of 0.106 um2 on average, and the macros take 2,715 um2 by their LEF,
+so
 
-    core area = (4,270 + 4,320 + 2,716) / 0.52 = 21,740 um2,
+    core area = (3,939 + 3,530 + 2,715) / 0.52 = 19,585 um2.
 
-which at 4:1 is about 295 by 74 um. The floorplan script computes the outline
-from the netlist in the same way, and the value of the first synthesis is in
-the run records. The outline is frozen at RTL freeze.
+The floorplan script computes the outline from the netlist in the same way
+and rounds it to whole rows and sites, which gives a core of 286.74 by
+68.31 um (19,587 um2) inside a 2.16 um margin. The first estimate, 0.12 um2
+for each of 36,000 other cells and about 11,700 scan flops at K = 4, gave
+21,740 um2. The outline is frozen at RTL freeze.
 
 8.2 Zones
 ---------
@@ -278,8 +345,8 @@ along the east zone to the output register. Every cut then carries at most
 =============
 
 Logic and flops use LVT cells. Clock buffers and clock gates are LVT or SLVT,
-about 1,000 cells. SLVT elsewhere is kept for paths that LVT cannot close,
-within 35% of all cells.
+1,300 cells in the final layout. SLVT elsewhere is kept for paths that LVT
+cannot close, within 35% of all cells.
 
 Each clock gets its own tree from its west-edge pin, with a trunk on M7 along
 the long axis under a non-default rule. The farthest sinks (bank 7's clock
