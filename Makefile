@@ -35,8 +35,8 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds views signoff equivalence early \
-        check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
+.PHONY: all synth floorplan place groute images cts route gds views check-views check-views-bad signoff \
+        equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow clean FORCE
 all: groute
 
@@ -172,20 +172,63 @@ layout-image: $(FINAL_DEF)
 # Each timing model is written in a session with its own corner alone, from
 # constraints without the port drivers, so that no arc carries a driver's
 # delay or the other corner's clock to output.
-VIEWS_DIR := $(FLOW_BUILD)/views
-VIEW_RUN   = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(VIEWS_DIR) \
-             VIEW_DB=$(ORFS_RESULTS)/6_final.odb
+VIEWS_DIR    := $(FLOW_BUILD)/views
+VIEW_FILES   := rxdf.lef rxdf.v rxdf_slow.lib rxdf_fast.lib rxdf_slow.spef rxdf_fast.spef \
+                rxdf_slow_func.sdc rxdf_slow_shift.sdc rxdf_fast_func.sdc rxdf_fast_shift.sdc \
+                rxdf_scan_chains.tsv rxdf_offsets.sdc
+VIEW_RUN      = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(VIEWS_DIR) \
+                VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_CHAIN_MAP=$(ORFS_RESULTS)/scan_chains.tsv \
+                VIEW_CONSTRAINTS=$(abspath constraints) VIEW_OFFSETS=$(abspath $(OFFSETS_SDC))
 
-views: $(VIEWS_DIR)/rxdf_fast.lib
+views: $(VIEWS_DIR)/rxdf.gds
 
-$(VIEWS_DIR)/rxdf_fast.lib: $(FINAL_GDS) flow/views.tcl
+# The GDS is copied last, so that it stands only beside a complete set.
+$(VIEWS_DIR)/rxdf.gds: $(FINAL_GDS) flow/views.tcl flow/scan_cells.tcl $(wildcard constraints/*.sdc)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
 	for sdc in rxdf func shift; do grep -v "set_driving_cell" constraints/$$sdc.sdc > $(VIEWS_DIR)/constraints/$$sdc.sdc; done
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow_func VIEW_CORNER=slow VIEW_MODE=func CORNERS=slow
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow_shift VIEW_CORNER=slow VIEW_MODE=shift CORNERS=slow
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast_func VIEW_CORNER=fast VIEW_MODE=func CORNERS=fast
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast_shift VIEW_CORNER=fast VIEW_MODE=shift CORNERS=fast
+	cp $(OFFSETS_SDC) $(VIEWS_DIR)/rxdf_offsets.sdc
+	cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/rxdf.gds
-	ls -l $(VIEWS_DIR)
+	ls -l $(VIEWS_DIR)/rxdf.gds
+
+# The block's own timing at each corner is measured once from the final
+# database, then the LEF and the model of that corner are timed in a small
+# top against it. The bad case reads the FF model where the SS one belongs.
+VIEWS_CHECK    := $(FLOW_BUILD)/views_check
+VIEW_LIBS_slow  = $(SLOW_LIBS)
+VIEW_LIBS_fast  = $(FAST_LIBS)
+VIEW_DRIVERS_slow = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+VIEW_DRIVERS_fast = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+$(VIEWS_CHECK)/block_%.tsv: $(VIEWS_DIR)/rxdf.gds scripts/read_views.tcl constraints/func.sdc constraints/rxdf.sdc
+	mkdir -p $(VIEWS_CHECK)
+	$(call run_layout_script,scripts/read_views.tcl,VIEWS_SIDE=block VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_WORK=$(VIEWS_CHECK) VIEWS_LIBS="$(VIEW_LIBS_$*)" VIEWS_DESIGN=$(ORFS_RESULTS)/6_final.odb \
+	  VIEWS_SDC=constraints/func.sdc) > $(VIEWS_CHECK)/block_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK)/block_$*.log; exit 1; }
+
+# $(1) corner, $(2) Liberty model
+define read_views_top
+	( $(call run_layout_script,scripts/read_views.tcl,VIEWS_SIDE=top VIEWS_CORNER=$(1) VIEWS_MODEL=$(2) \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_CHECK) VIEWS_LIBS=$(VIEW_DRIVERS_$(1)) \
+	    VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) > $(VIEWS_CHECK)/top_$(1)_$(notdir $(2)).log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|Error)" $(VIEWS_CHECK)/top_$(1)_$(notdir $(2)).log; \
+	  sed -n '/^Read-back at/,$$p' $(VIEWS_CHECK)/top_$(1)_$(notdir $(2)).log; exit $$status )
+endef
+
+check-views: $(VIEWS_CHECK)/block_slow.tsv $(VIEWS_CHECK)/block_fast.tsv
+	@status=0; \
+	$(call read_views_top,slow,$(VIEWS_DIR)/rxdf_slow.lib) || status=1; \
+	$(call read_views_top,fast,$(VIEWS_DIR)/rxdf_fast.lib) || status=1; \
+	exit $$status
+
+check-views-bad: $(VIEWS_CHECK)/block_slow.tsv
+	@if $(call read_views_top,slow,$(VIEWS_DIR)/rxdf_fast.lib); then \
+	  echo "the read-back passed the FF model at SS"; exit 1; \
+	else echo "the read-back failed on the FF model at SS, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -307,7 +350,7 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(ORFS_WORK) $(GROUTE_DIR) $(EQ_WORK) $(PLACED_DEF) $(FLOW_BUILD)/*.key \
-	  $(VIEWS_DIR) $(SCAN_DIR) $(SCAN_DIR)-bad
+	  $(VIEWS_DIR) $(VIEWS_CHECK) $(SCAN_DIR) $(SCAN_DIR)-bad
 
 # Reset runs with a synchronizer that adds a random cycle per bit
 .PHONY: test-sync
