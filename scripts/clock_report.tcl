@@ -105,6 +105,42 @@ foreach entry $offsets {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Stages to the latest sink of each clock
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set latest ""
+  set latest_arrival -1.0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival > $latest_arrival } {
+      set latest $pin
+      set latest_arrival $arrival
+    }
+  }
+  lappend lines ""
+  lappend lines [format "Latest sink of %s: %s at %.1f ps" $clock [string map {\\ ""} [get_full_name $latest]] $latest_arrival]
+  lappend lines [format "%-44s %-22s %8s %8s %9s" stage cell "x (um)" "y (um)" "out (ps)"]
+  set stages {}
+  set pin $latest
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] == 0 } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    lassign [[$block findInst $name] getLocation] x y
+    lappend stages [format "%-44s %-22s %8.1f %8.1f %9.1f" [string map {\\ ""} $name] \
+      [get_property $cell ref_name] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
+      [get_property $driver arrival_max_rise]]
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+  lappend lines {*}[lreverse $stages]
+}
+
 set channel [open $::env(CLOCK_TABLE) w]
 puts $channel [join $lines \n]
 close $channel
