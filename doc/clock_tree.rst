@@ -15,10 +15,15 @@ placement and before any timing repair. The tree cells are SLVT buffers
 300 um from the pins, and the plan's LVT estimate of about 295 ps for that
 distance would leave only 55 ps of the 350 ps insertion limit for offsets and
 the port driver. SLVT takes about 15% off each stage, and the trees hold about
-1,500 cells of some 55,000, so the SLVT share stays far below its limit. The
+1,000 cells of some 50,000, so the SLVT share stays far below its limit. The
 "f" buffers have matched rise and fall, which keeps pulse width through ten
 levels. The builder sizes the tree for clock wires on M5 (19 ohm/um) in place
 of the platform's estimate of 51 ohm/um, and is held to 50 ps of skew.
+
+The clock pins get no port buffer. The root buffer of each tree stands at
+its pin and serves as the buffer that every switching port needs. A port
+buffer ahead of the root would add two stages, about 50 ps, to every
+register.
 
 Clock gates (ICGx1) stay where synthesis put them, and the builder balances
 the gated branches against the free ones.
@@ -30,25 +35,41 @@ The ten register files are taken off their clock nets before the tree is
 built, so that the builder does not give them a tree of their own. Each
 offset of the table below then gets a branch from its clock port: a BUFx24
 at the port drives a net of the offset's pins, which the tree builder
-balances. SLVT BUFx2 delay buffers go ahead of a branch that is early. Where
-a branch is late even from the port, the clock's registers are delayed
-instead by buffers between the port and the rest of their tree. Each branch
-is held to 10 ps of skew. After detailed routing, each branch is measured
-again on the extracted layout and trimmed by whole delay buffers, so that the
-spread of its pins is centred on the plan. The offsets are stated with their
-reasons in ``constraints/offsets.sdc``, which timing does not read, since the
-tree builder and sign-off take no latency on pins.
+balances. SLVT BUFx2 delay buffers go ahead of a branch that is early, and a
+branch that overshoots loses its last one again. Only where a branch is late
+even from the port are the clock's registers delayed instead, by buffers
+between the port and the rest of their tree. Each branch is held to 10 ps of
+skew. After detailed routing, each branch is measured again on the extracted
+layout and trimmed by whole delay buffers, so that the spread of its pins is
+centred on the plan. The macro clock pins without an offset get a branch in
+the same way, planned at the mean latency of their clock, since the leaves of
+the register trees lie north of the macro row and the wire down to a macro
+would slow a leaf's clock edges.
 
-The planned offsets are given in the following table, against the mean
+The offsets are stated with their reasons in ``constraints/offsets.sdc``, as
+``set_clock_latency`` on the offset pins. Placement reads that file after
+the block's constraints, so that it times the planned skew with ideal clocks.
+The clock step builds the branches from the same statements and then removes
+them, and stops if one is still set, since with propagated clocks the timer
+takes a latency on a pin in place of the tree's arrival there. For the same
+reason sign-off and the hand-off modes leave the file out.
+
+The planned offset is given in the following table, against the mean
 latency of the clock's other registers.
 
 ==========================================  =========  ========  =============================================
 Pins                                        Clock      Offset    Reason
 ==========================================  =========  ========  =============================================
 wclk of the eight banks and two queues      clk_dsp    -40 ps    hold on the write inputs without channel buffers
-rclk of the eight banks and two queues      clk_otn    -40 ps    setup of read data into the group registers
-buffer_raddr_q and queue_raddr_q registers  clk_otn    -40 ps    read address path keeps its margin to the macros
 ==========================================  =========  ========  =============================================
+
+The plan also placed -40 ps on the read clocks of the ten macros and on the
+read-address registers of the fill loop. On the routed layout the read data
+had 598 ps of setup and the read address 478 ps, so these offsets bought no
+setup, and since they moved together they left the read address's hold
+unchanged. They were dropped (*Run record: clock insertion and hold*,
+section 3). The read clocks now share a branch planned at the mean latency
+of clk_otn.
 
 3. clk_cfg
 ==========
@@ -67,7 +88,18 @@ double width and double spacing on M4 to M7, and on M6 and M7 only. M7 runs
 north to south in the kit, so the east-west runs of a trunk lie on M6 between
 the supply straps, and M7 takes the risers.
 
-5. Measured arrival
+5. Scan order
+=============
+
+The chains are stitched by location after the first global placement and
+reordered once the trees are built. Each chain keeps its flops and its ports
+and walks one leaf after another, each leaf by nearest neighbour. The next
+leaf is the nearest one, where each ps that it is clocked later than the last
+counts as 3 um more. A hop within a leaf has about 12 ps of hold at FF, and
+most hops between leaves go to a leaf clocked no later, so few hops need hold
+buffers.
+
+6. Measured arrival
 ===================
 
 The clock report (``make check-clocks``) measures each tree on the routed and

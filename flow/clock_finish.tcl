@@ -50,13 +50,30 @@ source $::env(ESTIMATE_RULES_TCL)
 # Each offset gets a branch of its own. A buffer at the root of its tree
 # feeds a net of the offset's pins, which the tree builder then balances,
 # and delay buffers go ahead of the branch until its pins land on the plan.
+# Macro clock pins without an offset get a branch planned at the mean latency
+# of their clock. The leaves of the register trees lie north of the macro row,
+# and the wire down to the macro pins would slow a leaf's clock edges.
 estimate_parasitics -placement
 set offsets  [read_clock_offsets $::env(CLOCK_OFFSETS_FILE)]
-set skip     [offset_pin_set $offsets]
+set planned  [offset_pin_set $offsets]
+set clock_of_port [dict create]
+foreach clock [all_clocks] {
+  dict set clock_of_port [get_full_name [get_property $clock sources]] [get_name $clock]
+}
 set released [dict create]
+set unplanned [dict create]
 foreach entry $::released_clock_pins {
   dict set released {*}$entry
+  lassign $entry pin_name source_name
+  if { ![dict exists $planned $pin_name] } {
+    set port [lindex [[$block findNet $source_name] getBTerms] 0]
+    dict lappend unplanned [dict get $clock_of_port [$port getName]] $pin_name
+  }
 }
+dict for {clock pins} $unplanned {
+  lappend offsets [list $clock 0.0 $pins]
+}
+set skip [offset_pin_set $offsets]
 set branch_master   [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
 set ::delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 
@@ -220,55 +237,6 @@ foreach item $branches {
     [expr { $low - [dict get $latency_of $clock] }] [expr { $high - [dict get $latency_of $clock] }]]
 }
 puts "Clock offset: $padding delay buffers"
-
-# ----------------------------------------------------------------------------
-# Macro clock pins without an offset
-# ----------------------------------------------------------------------------
-# Each goes on the nearest leaf net of its clock's tree that no clock gate
-# follows, so that it is clocked with the registers around it.
-set offset_pins [dict create]
-foreach entry $offsets {
-  foreach pin [lindex $entry 2] {
-    dict set offset_pins $pin 1
-  }
-}
-set hung 0
-foreach entry $::released_clock_pins {
-  lassign $entry pin_name source_name
-  if { [dict exists $offset_pins $pin_name] } {
-    continue
-  }
-  set iterm [pin_iterm $pin_name]
-  lassign [iterm_location $iterm] pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach tree_net [clock_tree_nets [$block findNet $source_name]] {
-    set net [lindex $tree_net 0]
-    set registers 0
-    foreach load [$net getITerms] {
-      if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] &&
-           [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]] } {
-        incr registers
-      }
-    }
-    if { $registers == 0 || [llength [$net getBTerms]] > 0 } {
-      continue
-    }
-    lassign [tree_net_driver $net] arrival x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if { $best == "" } {
-    utl::error FLW 924 "No leaf of $source_name for $pin_name."
-  }
-  $iterm connect $best
-  incr hung
-}
-estimate_parasitics -placement
-puts "Clock tree: $hung macro clock pins hung on leaves"
 
 # ----------------------------------------------------------------------------
 # clk_cfg balanced to clk_dsp

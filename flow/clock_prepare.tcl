@@ -30,7 +30,7 @@ if { [string first set_clock_latency $text] >= 0 } {
 # Left on their nets, the ten macros would get a tree of their own, clocked
 # far from their registers. Their clock pins are taken off here and hung on the
 # register trees once these are built, each at its planned offset or, with
-# none planned, on a leaf of its tree.
+# none planned, at the mean latency of its clock.
 set ::released_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {

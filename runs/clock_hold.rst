@@ -58,10 +58,17 @@ into the macros from clk_otn    579.3        81.3
 The -40 ps on the read clocks and on the read-address registers bought no
 setup that the paths needed. Both moved together, so the read address saw
 no change in hold either, and the only gain was 40 ps of hold on the ten read
-enables, whose registers were not offset. Both clk_otn offsets were dropped.
-The read clocks now hang on the nearest ungated leaf of the clk_otn tree, and
-the read inputs take 61 hold buffers (5.4 um2) in place of the 29 branch and
-delay buffers that the offsets needed. The -40 ps on the write clocks stays:
+enables, whose registers were not offset. Both clk_otn offsets were dropped,
+and the read inputs took 61 hold buffers (5.4 um2) in place of the 29 branch
+and delay buffers that the offsets needed.
+
+At first the read clocks were hung on the nearest leaf of the clk_otn tree
+that no clock gate follows (run lead-flow2). Sign-off's clock check failed
+that layout: 24 clock pins had a slew of up to 78.6 ps at TT against 60 ps.
+The leaves lie north of the macro row, and the leaf nearest banks 1 and 2
+drove them over about 50 um of wire besides its 24 registers. The read
+clocks now share a branch from the clock pin, built like an offset's and
+planned at the mean latency of clk_otn (run lead-flow3). The -40 ps on the write clocks stays:
 it covers the 50 ps of hold that the macros need on every write input, which
 the write paths pay from over 300 ps of setup.
 
