@@ -37,7 +37,7 @@ FINAL_INPUTS     := flow/final_prepare.tcl
 
 .PHONY: all synth floorplan place groute images cts route gds views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
-        check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow clean FORCE
+        check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges clean FORCE
 all: groute
 
 # ----------------------------------------------------------------------------
@@ -147,6 +147,12 @@ route: $(ROUTED_DB)
 $(ROUTED_DB): $(FLOW_BUILD)/route.key $(CTS_DB)
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) -o $(CTS_DB) -o $(ORFS_RESULTS)/4_cts.sdc do-route
+
+# Overflowed gcell edges of the final global route, by zone, layer and net
+congestion-edges: $(ROUTED_DB)
+	$(call run_layout_script,scripts/congestion_edges.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/5_1_grt.odb \
+	  EDGE_REPORT=$(ORFS_REPORTS)/congestion_post_recover_power.rpt EDGE_GUIDES=$(ORFS_RESULTS)/route.guide \
+	  EDGE_CONFIG=flow/config.mk EDGE_OUT=$(FLOW_BUILD)/congestion_edges.txt)
 
 # ----------------------------------------------------------------------------
 # Final DEF, netlist and GDS

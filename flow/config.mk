@@ -61,6 +61,9 @@ export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
 export PLACE_DENSITY         = 0.60
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# The placer makes room wherever its global route passes 85% of the adjusted
+# capacity, since the clock trees and hold buffers still to come need theirs.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -92,6 +95,7 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT    = 0.25
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/clock_trim.tcl

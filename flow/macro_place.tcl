@@ -128,3 +128,34 @@ for { set index 0 } { $index < [llength $row] } { incr index 2 } {
   set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] $top]
   $blockage setSoft
 }
+
+# ----------------------------------------------------------------------------
+# Decoder pins west of the row
+# ----------------------------------------------------------------------------
+# The row reaches west of the east zone when the channels need the room, and
+# decoder pins under its west end would be wired around the queue macros. The
+# stream keeps its order and west end and is spread again to end at the halo
+# of the row.
+set row_lx [expr { [[[lindex $row 0] getBBox] xMin] - $halo_x }]
+set decoder {}
+foreach bterm [$block getBTerms] {
+  if { [string match s_axis_* [$bterm getName]] } {
+    lappend decoder [list [[$bterm getBBox] xMin] [$bterm getName]]
+  }
+}
+set decoder [lsort -integer -index 0 $decoder]
+set first [lindex $decoder 0 0]
+set step  [expr { double([lindex $decoder end 0] - $first) / ([llength $decoder] - 1) }]
+set layer [[[lindex [[lindex [[$block findBTerm [lindex $decoder 0 1]] getBPins] 0] getBoxes] 0] getTechLayer] getName]
+if { [lindex $decoder end 0] > $row_lx } {
+  set from [expr { $first - $step / 2 }]
+  set step [expr { ($row_lx - $from) / [llength $decoder] }]
+  set index 0
+  foreach pin $decoder {
+    set position [expr { ($from + ($index + 0.5) * $step) / $dbu }]
+    place_pin -pin_name [lindex $pin 1] -layer $layer -location [list $position 0] -force_to_die_boundary
+    incr index
+  }
+  puts [format "Decoder pins: %d spread from %.2f to %.2f um" [llength $decoder] \
+    [expr { $from / $dbu }] [expr { double($row_lx) / $dbu }]]
+}
