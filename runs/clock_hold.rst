@@ -12,8 +12,8 @@ Run record: clock insertion and hold
 The layout built from commit e081023 signed off (run ``release``) with two
 margins at noise level: clk_otn insertion delay 347.0 ps against the limit of
 350 ps, and hold-fix cells at 7.34% of the standard-cell area against the
-limit of 8%. The census of that layout (*Run record: cell census and hold
-buffers by endpoint*) put 5,899 of its 8,007 hold buffers on scan inputs and
+limit of 8%. The census of that layout (*Cell census and hold buffers by
+endpoint*) put 5,899 of its 8,007 hold buffers on scan inputs and
 1,483 on input ports.
 
 2. Latest clk_otn sink
