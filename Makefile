@@ -37,7 +37,7 @@ FINAL_INPUTS     := flow/final_prepare.tcl
 
 .PHONY: all synth floorplan place groute images cts route gds views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
-        check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges clean FORCE
+        check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
 
 # ----------------------------------------------------------------------------
@@ -120,7 +120,7 @@ $(GROUTE_DIR)/timing_groute.rpt: $(FLOW_BUILD)/groute.key $(PLACED_DB)
 
 images: $(GROUTE_DIR)/timing_groute.rpt
 	mkdir -p doc/images
-	$(call run_picture_script,flow/layout_image.tcl,IMAGE_LEF="$(LAYOUT_LEFS)" \
+	$(call run_picture_script,flow/layout_image.tcl,IMAGE_LEF="$(CELL_LEFS)" \
 	  IMAGE_DEF=$(PLACED_DEF) IMAGE_MARKERS=$(GROUTE_DIR)/congestion.rpt IMAGE_DIR=$(abspath doc/images)) \
 	  2>&1 | grep -v XDG_RUNTIME_DIR
 	for image in $(IMAGES); do convert $$image -resize 1000x -colors 64 $$image; done
@@ -306,6 +306,23 @@ check-clocks-bad: $(FINAL_DEF)
 	  CLOCK_OFFSETS=tests/cases/clocks_bad/offsets.sdc CLOCK_TABLE=$(FLOW_BUILD)/clock_table_bad.txt); then \
 	  echo "clock_report passed an offset that misses its plan"; exit 1; \
 	else echo "clock_report failed on the bad case, as it must"; fi
+
+# Worst paths between clk_cfg and clk_dsp, and the phase window they leave,
+# timed with the views' parasitics and one corner's Liberty at a time
+# $(1) corner, $(2) Liberty files
+define cfg_window
+	$(call run_layout_script,scripts/cfg_window.tcl,CFG_CORNER=$(1) CFG_LIBS="$(2)" \
+	  CFG_DESIGN=$(ORFS_RESULTS)/6_final.odb CFG_SPEF=$(VIEWS_DIR)/rxdf_$(1).spef CFG_SDC=constraints/func.sdc \
+	  CFG_TABLE=$(FLOW_BUILD)/cfg_window_$(1).txt) > $(FLOW_BUILD)/cfg_window_$(1).log 2>&1
+endef
+
+cfg-window: $(VIEWS_DIR)/rxdf.gds scripts/cfg_window.tcl
+	@status=0; \
+	$(call cfg_window,slow,$(SLOW_LIBS)) || status=1; \
+	$(call cfg_window,fast,$(FAST_LIBS)) || status=1; \
+	for corner in slow fast; do sed -n '/^clk_cfg against/,$$p' $(FLOW_BUILD)/cfg_window_$$corner.log; \
+	  grep -E "^(Error|\[ERROR)" $(FLOW_BUILD)/cfg_window_$$corner.log; done; \
+	exit $$status
 
 check-holdfix: $(FINAL_DEF)
 	$(call run_layout_script,scripts/holdfix_area.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb)
