@@ -83,8 +83,8 @@ latency lies within 6 ps of that of clk_dsp.
 =========
 
 Every clock net whose pins lie over 60 um apart is a trunk, which carries the
-clock along the long axis. Trunks are routed under a non-default rule of
-double width and double spacing on M4 to M7, and on M6 and M7 only. M7 runs
+clock along the long axis. Trunks take a non-default rule of double width
+and double spacing, and are routed on M6 and M7 only. M7 runs
 north to south in the kit, so the east-west runs of a trunk lie on M6 between
 the supply straps, and M7 takes the risers.
 
@@ -104,62 +104,56 @@ buffers.
 
 The clock report (``make check-clocks``) measures each tree on the routed and
 extracted layout at the SS corner. Insertion delay is the latest arrival at a
-register or offset pin, and skew the spread over the registers, offset pins
-left out. Each offset is realized as the arrival at its pin less the mean
-latency of the other registers of its clock. The limits are 350 ps of
-insertion, 80 ps of skew, and offsets within 20 ps of their plan and 150 ps
-of the tree latency.
+register, macro clock pin or offset pin, and skew the spread over the
+registers and macro clock pins, offset pins left out. Each offset is realized
+as the arrival at its pin less the mean latency of the other registers of
+its clock. The limits are 350 ps of insertion, 80 ps of skew, and offsets
+within 20 ps of their plan and 150 ps of the tree latency.
 
-The excerpt below is the report of ``make check-clocks`` on the layout of
-the final run of RXDF runs (section 1), routed and extracted at SS.
-Every figure passed. The insertion delay of clk_otn is the closest to its
-limit, with 3 ps to spare, because its registers reach from the west pins to
-the column port at the north-east corner.
+The excerpt below is the report of ``make check-clocks`` on the layout of run
+release-1.0, routed and extracted at SS. Every figure passed, with at least
+73 ps of insertion delay to spare.
 
 ::
 
    Clock trees of 6_final.odb, SS corner, extracted (ps)
 
    clock        sinks       mean  insertion       skew    offsets
-   clk_cfg        207      243.4      251.7       14.1          0
-   clk_dsp       5634      249.4      258.8       15.4         10
-   clk_otn       5079      331.3      347.0       33.9         23
+   clk_cfg        207      222.4      226.0        7.1          0
+   clk_dsp       5634      221.3      231.2       17.6         10
+   clk_otn       5102      263.8      276.8       33.9          0
 
    pin                                                  clock     planned  realized   arrival    error
-   u_buffer.gen_bank[0].u_bank.u_ram/wclk               clk_dsp     -40.0     -33.3     216.0      6.7
-   u_buffer.gen_bank[1].u_bank.u_ram/wclk               clk_dsp     -40.0     -33.6     215.7      6.4
-   u_buffer.gen_bank[2].u_bank.u_ram/wclk               clk_dsp     -40.0     -32.6     216.8      7.4
-   u_buffer.gen_bank[3].u_bank.u_ram/wclk               clk_dsp     -40.0     -32.9     216.4      7.1
-   u_buffer.gen_bank[4].u_bank.u_ram/wclk               clk_dsp     -40.0     -30.9     218.5      9.1
-   u_buffer.gen_bank[5].u_bank.u_ram/wclk               clk_dsp     -40.0     -31.2     218.2      8.8
-   u_buffer.gen_bank[6].u_bank.u_ram/wclk               clk_dsp     -40.0     -31.5     217.8      8.5
-   u_buffer.gen_bank[7].u_bank.u_ram/wclk               clk_dsp     -40.0     -31.5     217.9      8.5
-   u_queue.u_addr_ram.u_ram/wclk                        clk_dsp     -40.0     -35.2     214.2      4.8
-   u_queue.u_desc_ram.u_ram/wclk                        clk_dsp     -40.0     -34.8     214.5      5.2
-   u_buffer.gen_bank[0].u_bank.u_ram/rclk               clk_otn     -40.0     -49.3     282.0     -9.3
-   u_buffer.gen_bank[1].u_bank.u_ram/rclk               clk_otn     -40.0     -49.5     281.7     -9.5
-   u_buffer.gen_bank[2].u_bank.u_ram/rclk               clk_otn     -40.0     -49.3     282.0     -9.3
-   u_buffer.gen_bank[3].u_bank.u_ram/rclk               clk_otn     -40.0     -49.1     282.1     -9.1
-   u_buffer.gen_bank[4].u_bank.u_ram/rclk               clk_otn     -40.0     -49.4     281.9     -9.4
-   u_buffer.gen_bank[5].u_bank.u_ram/rclk               clk_otn     -40.0     -49.2     282.1     -9.2
-   u_buffer.gen_bank[6].u_bank.u_ram/rclk               clk_otn     -40.0     -48.2     283.1     -8.2
-   u_buffer.gen_bank[7].u_bank.u_ram/rclk               clk_otn     -40.0     -48.0     283.3     -8.0
-   u_queue.u_addr_ram.u_ram/rclk                        clk_otn     -40.0     -47.0     284.2     -7.0
-   u_queue.u_desc_ram.u_ram/rclk                        clk_otn     -40.0     -46.5     284.8     -6.5
-   u_fill_loop.buffer_raddr_q[0]$_DFFE_PP_/CLK          clk_otn     -40.0     -42.4     288.9     -2.4
-   u_fill_loop.buffer_raddr_q[1]$_DFFE_PP_/CLK          clk_otn     -40.0     -42.5     288.8     -2.5
-   u_fill_loop.buffer_raddr_q[2]$_DFFE_PP_/CLK          clk_otn     -40.0     -42.3     288.9     -2.3
-   u_fill_loop.buffer_raddr_q[3]$_DFFE_PP_/CLK          clk_otn     -40.0     -42.2     289.0     -2.2
-   u_fill_loop.buffer_raddr_q[4]$_DFFE_PP_/CLK          clk_otn     -40.0     -42.2     289.1     -2.2
-   u_fill_loop.buffer_raddr_q[5]$_DFFE_PP_/CLK          clk_otn     -40.0     -42.2     289.1     -2.2
-   u_fill_loop.buffer_raddr_q[6]$_DFFE_PP_/CLK          clk_otn     -40.0     -42.3     289.0     -2.3
-   u_fill_loop.queue_raddr_q[0]$_DFFE_PP_/CLK           clk_otn     -40.0     -41.9     289.3     -1.9
-   u_fill_loop.queue_raddr_q[1]$_DFFE_PP_/CLK           clk_otn     -40.0     -42.0     289.3     -2.0
-   u_fill_loop.queue_raddr_q[2]$_DFFE_PP_/CLK           clk_otn     -40.0     -41.9     289.4     -1.9
-   u_fill_loop.queue_raddr_q[3]$_DFFE_PP_/CLK           clk_otn     -40.0     -41.8     289.4     -1.8
-   u_fill_loop.queue_raddr_q[4]$_DFFE_PP_/CLK           clk_otn     -40.0     -41.8     289.4     -1.8
-   u_fill_loop.queue_raddr_q[5]$_DFFE_PP_/CLK           clk_otn     -40.0     -42.1     289.2     -2.1
+   u_buffer.gen_bank[0].u_bank.u_ram/wclk               clk_dsp     -40.0     -40.8     180.5     -0.8
+   u_buffer.gen_bank[1].u_bank.u_ram/wclk               clk_dsp     -40.0     -41.4     179.9     -1.4
+   u_buffer.gen_bank[2].u_bank.u_ram/wclk               clk_dsp     -40.0     -41.2     180.1     -1.2
+   u_buffer.gen_bank[3].u_bank.u_ram/wclk               clk_dsp     -40.0     -41.1     180.2     -1.1
+   u_buffer.gen_bank[4].u_bank.u_ram/wclk               clk_dsp     -40.0     -41.4     179.9     -1.4
+   u_buffer.gen_bank[5].u_bank.u_ram/wclk               clk_dsp     -40.0     -41.8     179.5     -1.8
+   u_buffer.gen_bank[6].u_bank.u_ram/wclk               clk_dsp     -40.0     -42.0     179.3     -2.0
+   u_buffer.gen_bank[7].u_bank.u_ram/wclk               clk_dsp     -40.0     -41.9     179.4     -1.9
+   u_queue.u_addr_ram.u_ram/wclk                        clk_dsp     -40.0     -38.9     182.4      1.1
+   u_queue.u_desc_ram.u_ram/wclk                        clk_dsp     -40.0     -38.5     182.8      1.5
 
-The realized offsets are the arrival at each pin less the mean latency of
-its clock's other registers. Sign-off times the same layout with its own
-extraction, so its clock arrivals can differ by a few ps from these.
+The write-clock branch could not land 40 ps ahead of the clk_dsp registers
+from the pin alone, so one BUFx2 delays the clk_dsp registers behind the pin
+(clk_dsp_register_delay_5, about 30 ps), and the clk_cfg chain follows it.
+The latest clk_otn sink is a rebuilder register behind its clock gate, and
+its stages are listed below (arrival at each stage's output, in ps).
+
+::
+
+   Latest sink of clk_otn: u_rebuilder.gen_lane[7].gen_half[1].gen_word[3].group_q[3]$_DFF_P_/CLK at 276.8 ps
+   stage                                        cell                     x (um)   y (um)  out (ps)
+   clkbuf_0_clk_otn                             BUFx24_ASAP7_75t_SL         2.3     32.7      33.0
+   clkbuf_1_0_0_clk_otn                         BUFx12f_ASAP7_75t_SL       88.2     45.6      64.8
+   clkbuf_2_0_0_clk_otn                         BUFx12f_ASAP7_75t_SL      148.9     55.1      96.5
+   clkbuf_3_1__f_clk_otn                        BUFx12f_ASAP7_75t_SL      216.2     54.3     132.8
+   clkbuf_leaf_4_clk_otn                        BUFx16f_ASAP7_75t_SL      224.9     53.5     163.0
+   u_rebuilder.gen_lane[7].gen_half[1].gen_word[3].u_gate.u_icg ICGx1_ASAP7_75t_L         240.6     49.7     202.4
+   clkbuf_0__11669_                             BUFx24_ASAP7_75t_SL       240.4     50.5     235.7
+   clkbuf_leaf_0__11669_                        BUFx12f_ASAP7_75t_SL      190.2     51.6     273.8
+
+Sign-off times the same layout with its own extraction and takes the mean
+arrival at the port registers (*RXDF integration notes*, section 2), so its
+clock arrivals differ from these by up to about 25 ps.

@@ -95,7 +95,8 @@ The findings and their fixes are listed below.
 3. State
 ========
 
-The state of each cover on the final layout is given below.
+The state of each cover on the final layout is given below. Its layout
+figures are those of run release-1.0.
 
 +-----+-------------------------------------------------------------------------+
 | ID  | Result                                                                  |
@@ -117,19 +118,30 @@ The state of each cover on the final layout is given below.
 +-----+-------------------------------------------------------------------------+
 | R8  | reset_cfg passes after one and after two writes                         |
 +-----+-------------------------------------------------------------------------+
-| R9  | sign-off hold in mode shift at FF: +7.3 ps                              |
+| R9  | Sign-off hold in mode shift at FF: +9.7 ps, on a scan hop between two   |
+|     | rebuilder group registers (run release-1.0).                            |
 +-----+-------------------------------------------------------------------------+
-| R10 | first global route: 13 edges in the east zone over by one or two tracks |
-|     | of the adjusted capacity, all with free tracks left; detailed routing   |
-|     | ended with no violation. Not met as written                             |
+| R10 | Not met, and listed as open. Three attempts missed (*Run record:        |
+|     | east-zone overflow of the global route*, section 4). The best, kept in  |
+|     | the flow, leaves 16 gcell edges over the adjusted capacity after the    |
+|     | repair of the final global route, all in the east zone, each by one     |
+|     | track and all with free tracks, against 52 edges over the whole die in  |
+|     | its first pass (run release-1.0). Detailed routing ends with no         |
+|     | violation. The fix's 800 wires a cut do not hold for the synthesized    |
+|     | interleave, whose gates each combine several lanes. The congestion      |
+|     | picture of the placement is committed in doc/images.                    |
 +-----+-------------------------------------------------------------------------+
-| R11 | insertion delay 258.8, 347.0 and 251.7 ps with SLVT tree cells; setup   |
-|     | at SS +130.5 ps                                                         |
+| R11 | Insertion delay 231.2 ps (clk_dsp), 276.8 ps (clk_otn) and 226.0 ps     |
+|     | (clk_cfg), skew at most 33.9 ps, with SLVT tree cells and no port       |
+|     | buffer on the clock pins. Trunks run east-west on M6 with risers on M7, |
+|     | and of the offsets only the -40 ps on the macro write clocks remains.   |
+|     | Setup at SS +119.0 ps (run release-1.0).                                |
 +-----+-------------------------------------------------------------------------+
-| R12 | static drop 1.40% on VDD and 1.34% on VSS at the Liberty's macro power  |
+| R12 | Static drop 1.40% on VDD and 1.34% on VSS at the Liberty's macro power, |
+|     | an estimate on the typical-only macro views (run release-1.0).          |
 +-----+-------------------------------------------------------------------------+
-| R13 | the floorplan check reads the starting utilization on the placed design |
-|     | and fails on its bad case                                               |
+| R13 | The floorplan check reads a starting utilization of 52.01% on the       |
+|     | placed design (run release-1.0), and fails on its bad case.             |
 +-----+-------------------------------------------------------------------------+
 | C1  | reset runs and the sync variant pass; the phase-3 check survives as     |
 |     | mutant 92, which no run can provoke (*RXDF verification*, section 2)    |

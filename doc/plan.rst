@@ -21,7 +21,7 @@ boundary. Registers are on 32-bit AXI4-Lite.
 The behaviour at the ports and registers is specified in *RXDF interface and
 behaviour*. This plan gives the structure, the floorplan, the clocking and the
 budgets behind it. The block is implemented flat as one level, ``rxdf``, in
-ASAP7. At about 56,000 placed cells and ten macros, one level keeps the 1 GHz
+ASAP7. At about 51,000 placed cells and ten macros, one level keeps the 1 GHz
 paths from the buffer to the rebuilder and the fill loop free of partition
 budgets, and lets each clock tree be balanced and offset as one. Flat timing
 across a hierarchy therefore does not apply.
@@ -64,32 +64,34 @@ timed and repaired.
 The data flow is one pipeline in clk_dsp, the elastic buffer, and one
 pipeline in clk_otn. The units are listed below with the size estimated for
 each before the RTL, at K = 4, and the synthesized cells that each holds in
-the final layout, at K = 2. The register file's count includes the dsp event
-counters (u_dsp_events) and the otn status transfer (u_otn_status).
+the final layout of run release-1.0, at K = 2. The register file's count
+includes the dsp event counters (u_dsp_events) and the otn status transfer
+(u_otn_status). The flush controls, the reset synchronizers and 74 cells
+shared between units, 181 cells in all, are not listed.
 
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
 | Unit               | Domain | Function                                                    | Estimate   | Layout          |
 |                    |        |                                                             | (K = 4)    | (K = 2)         |
 +====================+========+=============================================================+============+=================+
-| input slice        | dsp    | port registers and skid register, pass window shift         | 1,600      | 3,578           |
+| input slice        | dsp    | port registers and skid register, pass window shift         | 1,600      | 3,576           |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
 | descriptor tracker | dsp    | descriptor ranges, double buffer, information count, errors | 900        | 2,269           |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
-| fill map           | dsp    | up to K fill runs of each word, ahead of the data           | 2,500      | 1,148           |
+| fill map           | dsp    | up to K fill runs of each word, ahead of the data           | 2,500      | 1,137           |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
-| removal stage x K  | dsp    | removes one fill run a stage, selects replicated per lane   | 5,600 each | 6,848 and 7,747 |
+| removal stage x K  | dsp    | removes one fill run a stage, selects replicated per lane   | 5,600 each | 6,842 and 7,748 |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
-| merge              | dsp    | 1024-bit accumulator, emits whole words                     | 8,500      | 8,173           |
+| merge              | dsp    | 1024-bit accumulator, emits whole words                     | 8,500      | 8,419           |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
-| buffer write       | dsp    | write pointer, queue push, headroom                         | 600        | 359             |
+| buffer write       | dsp    | write pointer, queue push, headroom                         | 600        | 357             |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
-| fill loop          | otn    | level, one-cycle read decision, read pointer                | 800        | 493             |
+| fill loop          | otn    | level, one-cycle read decision, read pointer                | 800        | 492             |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
 | rebuilder          | otn    | double-buffered group of n words, two-level interleave      | 8,900      | 7,938           |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
-| column output      | otn    | port registers, request capture, frame flags                | 600        | 2,090           |
+| column output      | otn    | port registers, request capture, frame flags                | 600        | 2,086           |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
-| register file      | cfg    | AXI4-Lite, control, status, interrupts, otn transfers       | 1,500      | 2,440           |
+| register file      | cfg    | AXI4-Lite, control, status, interrupts, otn transfers       | 1,500      | 2,438           |
 +--------------------+--------+-------------------------------------------------------------+------------+-----------------+
 
 K (NUM_REMOVAL_STAGES, 2 to 6) is the sizing parameter. It was to be set
@@ -111,29 +113,39 @@ count that the input sees is up to two cycles old, so
 
     H = (K + 5) + 1 + 2 = K + 8,
 
-12 words at K = 4. The headroom costs no throughput while the framer reads,
-because the buffer then never fills.
+which is 10 words at K = 2. The headroom costs no throughput while the
+framer reads, because the buffer then never fills.
 
 3.1 Placed size
 ---------------
 
 The requirements estimate the block at about 48,000 placed standard cells.
-A removal stage takes about 7,300 cells in the layout instead of the
-estimated 5,600, because ASAP7 has no 2:1 multiplexer cell and each bit of a
-shifter level takes an AO32 cell and its share of the select inverters. At
-K = 2 the final layout holds 56,327 placed cells, 17% above the estimate. No
-logic is added to reach a size and no function is removed, so 56,327 stands
-as the block's size.
+At K = 2 the final layout (run release-1.0) holds 50,793 placed cells, 6%
+above the estimate. No logic is added to reach a size and no function is
+removed, so 50,793 stands as the block's size.
 
-The placed cells of the final layout are listed below by origin, as counted
-in the run record *Cell census and hold buffers by endpoint*, section 2.
-Logic is counted with the unit whose registers drive it. Tap and end cells
-are not counted as placed cells.
+Synthesis gives 43,632 of the placed cells, clock gates included, against the
+37,100 that the unit estimates add up to at K = 2. A removal stage takes about
+7,300 cells instead of the estimated 5,600, because ASAP7 has no 2:1
+multiplexer cell and each bit of a shifter level takes an AO32 cell and its
+share of the select inverters. The input slice, whose three 512-bit registers
+alone take 1,536 flops, the descriptor tracker, the column output and the
+register file also lie above their estimates, and the fill map, the merge and
+the rebuilder below. The rebuilder and the column output share the
+interleave's OR bus, so their split rests on the counting rule, and together
+they hold 10,024 cells against 9,500 estimated. The flops number 10,933
+against about 11,700 estimated at K = 4.
+
+The placed cells of the final layout are listed below by origin. Cells are
+counted as in the run record *Cell census and hold buffers by endpoint*,
+section 2, where logic is counted with the unit whose registers drive it. Tap
+and end cells are not counted as placed cells, and fillers and decaps are not
+counted at all.
 
 +------------------------------------------+--------+------------+
 | Origin                                   | Cells  | Area (um2) |
 +==========================================+========+============+
-| synthesized logic                        | 32,333 | 3,393.2    |
+| synthesized logic                        | 32,550 | 3,408.0    |
 +------------------------------------------+--------+------------+
 | scan flops                               | 10,807 | 3,941.0    |
 +------------------------------------------+--------+------------+
@@ -141,38 +153,30 @@ are not counted as placed cells.
 +------------------------------------------+--------+------------+
 | clock gates                              | 149    | 39.1       |
 +------------------------------------------+--------+------------+
-| clock tree, branch and delay buffers     | 1,151  | 325.7      |
+| clock tree, branch and delay buffers     | 1,060  | 304.2      |
 +------------------------------------------+--------+------------+
-| scan enable tree                         | 477    | 45.3       |
+| scan enable tree                         | 474    | 43.6       |
 +------------------------------------------+--------+------------+
-| hold buffers                             | 8,007  | 635.2      |
+| hold buffers                             | 2,441  | 193.5      |
 +------------------------------------------+--------+------------+
-| timing repair buffers and logic          | 2,022  | 195.5      |
+| timing repair buffers and logic          | 1,933  | 181.8      |
 +------------------------------------------+--------+------------+
-| port buffers                             | 561    | 40.9       |
+| port buffers                             | 559    | 57.1       |
 +------------------------------------------+--------+------------+
 | tie cells, one for each tied macro pin   | 694    | 30.4       |
 +------------------------------------------+--------+------------+
-| placed cells                             | 56,327 | 8,683.0    |
+| placed cells                             | 50,793 | 8,235.3    |
 +------------------------------------------+--------+------------+
 | tap and end cells, not counted           | 2,731  | 79.6       |
 +------------------------------------------+--------+------------+
 | macros                                   | 10     | 2,715.3    |
 +------------------------------------------+--------+------------+
 
-Synthesis gives 43,415 of the placed cells, clock gates included, against the
-37,100 that the unit estimates add up to at K = 2. The removal stages, the
-input slice, whose three 512-bit registers alone take 1,536 flops, the
-descriptor tracker and the column output lie above their estimates, and the
-fill map, the merge and the rebuilder below. The rebuilder and the column
-output share the interleave's OR bus, so their split rests on the counting
-rule, and together they hold 10,028 cells against 9,500 estimated. The flops
-number 10,933 against about 11,700 estimated at K = 4.
-
-The layout's own steps add 12,912 cells. Hold buffers are the largest part,
-635 um2 or 7.34% of the standard-cell area, and three quarters of them serve
-scan inputs and nearly a fifth the input ports (run record *Cell census and
-hold buffers by endpoint*, section 3).
+The layout's own steps add 7,161 cells, 14% of the placed count. The clock
+trees take 1,060 buffers, and the repair of setup, slew and capacitance takes
+1,933 cells. The 2,441 hold buffers and the 559 port buffers, which are delay
+cells that give the input ports their hold, together take 3.05% of the
+standard-cell area (section 11.1).
 
 4. Frame handling
 =================
@@ -287,7 +291,9 @@ The floorplan script computes the outline from the netlist in the same way
 and rounds it to whole rows and sites, which gives a core of 286.74 by
 68.31 um (19,587 um2) inside a 2.16 um margin. The first estimate, 0.12 um2
 for each of 36,000 other cells and about 11,700 scan flops at K = 4, gave
-21,740 um2. The outline is frozen at RTL freeze.
+21,740 um2. The outline is frozen at RTL freeze. The floorplan check reads
+52.01% on the placed design of run release-1.0, and the final layout fills
+56.3% of the core with its taps, trees and repair.
 
 8.2 Zones
 ---------
@@ -298,19 +304,26 @@ The data flows west to east along the long axis, in three zones.
 | Zone               | Share of the   | Contents                                            |
 |                    | core length    |                                                     |
 +====================+================+=====================================================+
-| west               | about 55%      | register file beside the west pins, then the        |
-|                    |                | compactor: input slice, tracker, fill map, removal  |
-|                    |                | stages and merge                                    |
+| west               | about 43%      | register file beside the west pins, then the        |
+|                    |                | compactor: tracker and fill map, input slice along  |
+|                    |                | the south pins, removal stages and merge            |
 +--------------------+----------------+-----------------------------------------------------+
-| east, south half   | about 45%      | the ten macros in one row, queue macros at the west |
-|                    |                | end, then banks 0 to 7 in lane order                |
+| east, south half   | about 57%      | the ten macros in one row from x = 126.3 um, queue  |
+|                    |                | macros at the west end, then banks 0 to 7 in lane   |
+|                    |                | order                                               |
 +--------------------+----------------+-----------------------------------------------------+
-| east, north half   | about 45%      | buffer write and fill loop against the row, the     |
-|                    |                | rebuilder above them, column output along the north |
+| east, north half   | about 57%      | the east end of the merge, buffer write and fill    |
+|                    |                | loop above the queue macros, the rebuilder above    |
+|                    |                | the banks, column output along the north edge       |
 +--------------------+----------------+-----------------------------------------------------+
 
-The s_axis pins are spread on the south edge over the compactor, and the col
-pins on the north edge over the east zone.
+The macro row starts at x = 126.3 um, west of the planned 45% share, because
+each pin channel keeps 14 um. The s_axis pins are spread on the south edge
+from x = 30.9 to 124.2 um, so that they end at the west halo of the macro
+row. Decoder pins under the queue macros had routed west over the desc macro
+and overflowed the router's capacity there (*Run record: east-zone overflow
+of the global route*, section 3). The col pins lie on the north edge over the
+east zone, from x = 160.0 to 288.8 um.
 
 Each removal stage and the merge occupy one column, with the 512 bits of the
 word ordered along the short axis. A shifter moves bits up to 512 positions,
@@ -321,47 +334,115 @@ tracks on M2, M4 and M6 before cell pins, rails and the pipeline's buses take
 theirs. Ordered along the short axis, each shifter crosses only its own
 column, which has about 1,300 vertical tracks on M3, M5 and M7 for every 20 um
 of width. The input slice lies along the south pins and turns the bus from
-east-west to north-south in its register-to-register stage.
+east-west to north-south in its register-to-register stage. The west zone
+ends the final global route of run release-1.0 with no overflow.
 
 8.3 Macro row
 -------------
 
 Every macro pin lies on the macro's west edge on M4. Banks are mirrored in
-pairs so that two banks share one pin channel, wide enough for about five
-hold buffers on each input. Lane b leaves the merge and reaches bank b, and
-its read data goes north into the rebuilder's group registers above the bank.
-The fill loop lies at the middle of the row, so that the read pointer reaches
-all eight banks within about 55 um.
+pairs so that two banks share one pin channel of 14 um, wide enough for about
+five hold buffers on each input. Lane b leaves the merge and reaches bank b.
+The placer spreads the group registers of all eight lanes over the north half
+of the east zone, so the read data of each bank run north from its channel
+and then along the zone. The fill loop is placed at the west end of the row,
+above the queue macros (x = 135 to 154 um), and its read pointer reaches
+bank 7 about 130 um further east with over 600 ps of setup slack
+(section 11).
 
-The byte interleave is built in two levels, because a full mux at each output
-bit would draw on five to seven lanes and cross the middle of the east zone
-about 2,000 times, against about 1,900 usable tracks above the macro row.
-Each lane's slice of the group registers drives the output bytes it
-contributes for the current (n, m) onto one 512-bit OR bus, which runs once
-along the east zone to the output register. Every cut then carries at most
-512 interleave wires, about 800 with the write data and addresses.
+The byte interleave is written in two levels, because a full mux at each
+output bit would draw on five to seven lanes and cross the middle of the east
+zone about 2,000 times, against about 1,900 usable tracks above the macro
+row. Each lane's slice of the group registers drives the output bytes it
+contributes for the current (n, m) onto one 512-bit OR bus. Synthesis does
+not keep that bus as one, because its gates each combine several lanes, so
+the planned bound of 512 interleave wires a cut, about 800 with the write
+data and addresses, does not hold for the netlist. With each lane's group
+registers fenced above its own bank, every output bit crossed the zone
+several times and the final global route overflowed on 12,171 east-zone edges
+(*Run record: east-zone overflow of the global route*, section 4). The
+fences were dropped.
+
+The placer is held to a routability target of 0.85 of the adjusted capacity,
+which leaves room for the clock trees and hold buffers that come after
+placement. After the repair, the final global route of run release-1.0
+leaves 16 gcell edges over the adjusted capacity, all in the east zone, each
+by one track and all with free tracks. They are listed below by place.
+
++--------------------------------------+-------+------------------------------------------+
+| Place                                | Edges | Nets crossing                            |
++======================================+=======+==========================================+
+| over bank 0 and just north of banks  | 8     | bank read and write data, hold buffers,  |
+| 0 and 1 (x = 164 to 181 um)          |       | clock leaves, interleave                 |
++--------------------------------------+-------+------------------------------------------+
+| pin edge of bank 4, on M6            | 2     | bank read and write data                 |
++--------------------------------------+-------+------------------------------------------+
+| rebuilder (x = 213 to 235 um, y = 48 | 6     | interleave, clock roots and leaves       |
+| to 54 um)                            |       |                                          |
++--------------------------------------+-------+------------------------------------------+
+
+Detailed routing ends with no violation. The rule of no overflow in the east
+zone (*RXDF design review*, section 2, R10) is therefore not met.
 
 9. Clock plan
 =============
 
-Logic and flops use LVT cells. Clock buffers and clock gates are LVT or SLVT,
-1,300 cells in the final layout. SLVT elsewhere is kept for paths that LVT
-cannot close, within 35% of all cells.
+Logic and flops use LVT cells. The clock trees are built of SLVT buffers
+(BUFx12f and BUFx16f, with BUFx24 at the roots), and clock gates are LVT
+ICGx1 cells. The final layout holds 1,209 clock cells: 1,046 tree buffers,
+14 branch and delay buffers and 149 clock gates. SLVT elsewhere is kept for
+paths that LVT cannot close. The layout holds 1,648 SLVT cells, 3.29% of the
+50,099 cells that the check counts (tie cells aside), against the limit of
+35% (run release-1.0).
 
-Each clock gets its own tree from its west-edge pin, with a trunk on M7 along
-the long axis under a non-default rule. The farthest sinks (bank 7's clock
-pins and the north-east column registers) lie about 300 um from the pins,
-which costs about 295 ps in LVT. Insertion delay is at most 350 ps including
-offsets, so offsets at the east end are early, or late by no more than the
-55 ps that remain. Skew within a domain is at most 80 ps apart from deliberate
-offsets. clk_cfg is balanced to the insertion delay of clk_dsp, because the
-1:2 paths are timed and their hold repair counts against the hold-fix limit.
+Each clock gets its own tree from its west-edge pin. The clock pins have no
+port buffer, and each tree starts at its pin. The clk_dsp registers sit behind
+one SLVT BUFx2 at the pin, so that the write-clock branch can arrive 40 ps
+ahead of them. Trunks are routed under a non-default rule of double width and
+double spacing, with their east-west runs on M6 between the supply straps and
+their risers on M7, which runs north to south in the kit (*RXDF clock trees*,
+section 4). The farthest sinks (the east end of the rebuilder and the column
+output) lie up to 300 um from the pins. Insertion delay is at most 350 ps
+including offsets, and skew within a domain is at most 80 ps apart from
+deliberate offsets. clk_cfg is delayed at its root by a chain of six SLVT
+BUFx2 cells to the latency of clk_dsp, because the 1:2 paths are timed and
+their hold repair counts against the hold-fix limit.
 
-Deliberate offsets are planned on the macro clock pins and the fill loop
-registers. Each is stated in the SDC with its reason, stays within 150 ps of
-its tree latency, and is realized within 20 ps of its plan. Port registers
-carry no offset. Register banks of 32 to 64 flops are gated by ICG cells
-behind a clock gate wrapper, whose test enable is scan_en.
+The trees of the final layout are listed below, as the clock report measures
+them at SS on the routed and extracted layout of run release-1.0.
+
++---------+-------+--------------+-----------------+---------+
+| Clock   | Sinks | Mean latency | Insertion delay | Skew    |
++=========+=======+==============+=================+=========+
+| clk_cfg | 207   | 222.4 ps     | 226.0 ps        | 7.1 ps  |
++---------+-------+--------------+-----------------+---------+
+| clk_dsp | 5,634 | 221.3 ps     | 231.2 ps        | 17.6 ps |
++---------+-------+--------------+-----------------+---------+
+| clk_otn | 5,102 | 263.8 ps     | 276.8 ps        | 33.9 ps |
++---------+-------+--------------+-----------------+---------+
+
+One deliberate offset is built, on the write clocks of the ten macros. It is
+stated in the SDC with its reason, stays within 150 ps of its tree latency,
+and must be realized within 20 ps of its plan. The table gives the plan and
+the realized offset against the mean latency of the clock's registers, on run
+release-1.0.
+
++----------------------------+---------+---------+-------------------+--------------------------------+
+| Pins                       | Clock   | Planned | Realized          | Reason                         |
++============================+=========+=========+===================+================================+
+| wclk of the eight banks    | clk_dsp | -40 ps  | -38.5 to -42.0 ps | hold of the macros' write      |
+| and the two queue macros   |         |         |                   | inputs, which the pin channels |
+|                            |         |         |                   | have no room to buffer         |
++----------------------------+---------+---------+-------------------+--------------------------------+
+
+The write paths keep over 300 ps of setup, so the early write clock costs
+nothing there. The read clocks of the ten macros share a branch planned at
+the mean latency of clk_otn. The -40 ps first planned on the read clocks and
+on the fill loop's read-address registers was dropped, because on the routed
+layout it bought no setup that those paths needed (*Run record: clock
+insertion and hold*, section 3). Port registers carry no offset. Register
+banks of 32 to 64 flops are gated by ICG cells behind a clock gate wrapper,
+whose test enable is scan_en.
 
 10. Power and test
 ==================
@@ -374,40 +455,119 @@ already states about 6 mW at full rate and sign-off can only add to it, so
 the drop is judged on the Liberty's power. The macro grid is sized for about
 9 mA per bank, with two M5 straps per bank and multi-cut vias. The block is
 one level, so the whole 2% is its own, and the chip's grid above it must be
-budgeted separately by the integrator.
+budgeted separately by the integrator. Sign-off gives a static drop of 1.40%
+on VDD and 1.34% on VSS, both at bank 1, with 59.5 mW of the workload's
+92.2 mW in the macros (run release-1.0). Both figures rest on the macros'
+typical-only Liberty and are estimates.
 
-Every flip-flop except the synchronizers' is a scan flop. Chains are kept
-within one clock domain, so no lockup latch is needed, and no chain ends on a
-synchronizer's first stage. They are stitched by location after the first
-global placement, with about 800 flops each, on 16 chains. In mode shift,
-test_mode holds the internal resets released.
+Every flip-flop except the synchronizers' is a scan flop, 10,807 in all.
+Chains are kept within one clock domain, so no lockup latch is needed, and no
+chain ends on a synchronizer's first stage. The 16 chains are stitched by
+location after the first global placement and reordered once the clock trees
+are built. Each chain then walks one clock leaf after another, and the next
+leaf is the nearest one, where each ps that it is clocked later counts as
+3 um more (*RXDF clock trees*, section 5). A domain's flops are shared evenly
+among its chains, which are listed below. In mode shift, test_mode holds the
+internal resets released.
+
++---------+---------+------------+
+| Chains  | Clock   | Flops each |
++=========+=========+============+
+| 0       | clk_cfg | 198        |
++---------+---------+------------+
+| 1 to 7  | clk_dsp | 698        |
++---------+---------+------------+
+| 8       | clk_dsp | 694        |
++---------+---------+------------+
+| 9 to 14 | clk_otn | 719        |
++---------+---------+------------+
+| 15      | clk_otn | 715        |
++---------+---------+------------+
 
 11. Timing budget
 =================
 
 Setup is judged with scan flops, clock gates, 5% OCV and the uncertainties
 of 25 ps (clk_dsp), 30 ps (clk_otn) and 40 ps (clk_cfg), and hold with 8 ps.
-The paths that the architecture fixes and their LVT estimates at SS are
-listed below.
+The paths that the architecture fixes are listed below with their LVT
+estimates at SS and the worst setup slack of each on the final layout, from
+sign-off's timing of mode func at SS on run release-1.0. Slack through the
+macros rests on their typical-only Liberty and is an estimate.
 
-+------------------------------------------------+----------+-----------+----------------------------------+
-| Path                                           | Period   | Estimate  | Note                             |
-+================================================+==========+===========+==================================+
-| removal stage, 9 mux levels, replicated selects| 888.8 ps | 530 ps    | one stage per cycle              |
-+------------------------------------------------+----------+-----------+----------------------------------+
-| merge accumulator loop, shift by the level     | 888.8 ps | 700 ps    | the tightest path                |
-+------------------------------------------------+----------+-----------+----------------------------------+
-| fill map next-run loop                         | 888.8 ps | 550 ps    | K adds in parallel, compare and  |
-|                                                |          |           | select                           |
-+------------------------------------------------+----------+-----------+----------------------------------+
-| fill loop: level, decision and read pointer    | 1000 ps  | 350 ps    | one clk_otn cycle                |
-+------------------------------------------------+----------+-----------+----------------------------------+
-| read pointer to eight banks                    | 1000 ps  | 250 ps    | 55 um and 56 macro pins          |
-+------------------------------------------------+----------+-----------+----------------------------------+
-| bank read to group register                    | 1000 ps  | 300 ps    | 218 ps clock to output, +10%     |
-+------------------------------------------------+----------+-----------+----------------------------------+
-| OR bus to column output register               | 1000 ps  | 350 ps    | about 150 um of bus              |
-+------------------------------------------------+----------+-----------+----------------------------------+
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+| Path                                           | Period   | Estimate  | Slack      | Note                           |
++================================================+==========+===========+============+================================+
+| removal stage, 9 mux levels, replicated        | 888.8 ps | 530 ps    | +137.2 ps  | one stage per cycle            |
+| selects                                        |          |           |            |                                |
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+| merge accumulator loop, shift by the level     | 888.8 ps | 700 ps    | +138.6 ps  | planned as the tightest path   |
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+| fill map next-run loop                         | 888.8 ps | 550 ps    | +120.7 ps  | K adds in parallel, compare    |
+|                                                |          |           |            | and select                     |
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+| fill loop: level, decision and read pointer    | 1000 ps  | 350 ps    | +279.0 ps  | one clk_otn cycle              |
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+| read pointer to eight banks                    | 1000 ps  | 250 ps    | +618.2 ps  | 56 macro pins, bank 7 about    |
+|                                                |          |           |            | 130 um away                    |
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+| bank read to group register                    | 1000 ps  | 300 ps    | +566.7 ps  | 218 ps clock to output, +10%   |
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+| OR bus to column output register               | 1000 ps  | 350 ps    | +273.9 ps  | about 150 um of bus            |
++------------------------------------------------+----------+-----------+------------+--------------------------------+
+
+The worst setup path of the block, at +119.0 ps, runs from the fill map's
+group register to the tracker's count of words left, outside the paths above.
+Hold at FF closes with +9.6 ps in mode func and +9.7 ps in mode shift.
+
+11.1 Hold repair
+----------------
+
+Hold-fix cells must stay under 8% of the standard-cell area. Hold repair was
+expected from three sources: the useful skew on the macro and fill loop
+registers, the 1:2 paths between clk_cfg and clk_dsp, and the scan chains at
+FF. The block keeps it small in four ways:
+
+- clk_cfg is delayed at its root to the latency of clk_dsp (section 9).
+- The only offset, on the macro write clocks, moves the hold that the macros
+  need on their write inputs into the setup of the write paths.
+- The scan chains are reordered after the clock trees are built
+  (section 10), so that few hops go to a leaf clocked later.
+- Input ports are buffered by HB4xp67 delay cells (about 30 ps at FF) in
+  place of BUFx2, because the budgets give the neighbours no hold time.
+
+The check of the limit counts the repair's hold buffers and the port delay
+cells together. On run release-1.0 they number 3,000 cells of 250.5 um2,
+3.05% of the 8,204.9 um2 of standard cells (tie cells aside). The hold
+buffers are listed below by the class of the endpoint that they feed, as
+counted at FF by the layout census of the same run.
+
++----------------------------------------+---------+------------+
+| Endpoint class                         | Buffers | Area (um2) |
++========================================+=========+============+
+| scan inputs (SI)                       | 1,049   | 79.7       |
++----------------------------------------+---------+------------+
+| macro write inputs                     | 464     | 38.1       |
++----------------------------------------+---------+------------+
+| input ports                            | 460     | 39.4       |
++----------------------------------------+---------+------------+
+| register to register, removal stage 0  | 341     | 26.3       |
++----------------------------------------+---------+------------+
+| macro read inputs                      | 57      | 4.7        |
++----------------------------------------+---------+------------+
+| output ports                           | 37      | 2.7        |
++----------------------------------------+---------+------------+
+| synchronizers                          | 16      | 1.4        |
++----------------------------------------+---------+------------+
+| register to register, other units      | 10      | 0.8        |
++----------------------------------------+---------+------------+
+| clk_cfg and clk_dsp, 1:2               | 7       | 0.5        |
++----------------------------------------+---------+------------+
+| all hold buffers                       | 2,441   | 193.5      |
++----------------------------------------+---------+------------+
+
+The first final layout, before the chains were reordered and the read-clock
+offsets dropped, needed 8,007 hold buffers, 7.34% of the standard-cell area
+(*Run record: clock insertion and hold*, section 5).
 
 12. Verification
 ================
