@@ -7,8 +7,9 @@ RXDF integration notes
 =======================
 
 RXDF is a hard block of one receiver slice, placed between the FEC decoder
-and the OTN framer. The figures below come from run ``release``, the whole
-sign-off run listed in *RXDF runs*, and from the layout that it signed off.
+and the OTN framer. The figures below come from run ``release-1.0``, the
+whole sign-off run of the release layout, and from the project's own checks
+and views on that layout.
 
 1. Placement and pins
 =====================
@@ -16,25 +17,29 @@ sign-off run listed in *RXDF runs*, and from the layout that it signed off.
 1.1 Outline
 -----------
 
-The die is 291.06 by 72.765 um (run release), with the long edges on the
+The die is 291.06 by 72.765 um (run release-1.0), with the long edges on the
 south and north. The block abuts the FEC decoder on its south edge and the
 OTN framer on its north edge. Clocks, resets, AXI4-Lite, irq and the scan
 ports are on the west edge, and the east edge has no pins. The standard-cell
 rows stop 2.16 um inside the die on the west, south and east and 2.30 um
 inside it on the north. The ten register files stand in one row on the south
-edge of the core, from x = 126.3 um to 288.5 um.
+edge of the core, from x = 126.28 um to 288.51 um, with a halo of 2 um on
+their west and east sides.
 
 1.2 Long edges
 --------------
 
 The stream and column pins lie on M5 at the die boundary, each a rectangle
-24 nm wide and 84 nm deep. They are placed on the 48 nm M5 track grid, 0.240
-or 0.288 um apart, as given below for run release.
+24 nm wide and 84 nm deep, on the 48 nm M5 track grid. The decoder pins end
+at the west halo of the register-file row (x = 124.28 um), so that no port
+net runs under the macros, and stand 0.144 or 0.192 um apart. The column
+pins stand 0.240 or 0.288 um apart over the east zone. Their extent in the
+final layout of run release-1.0 is given below.
 
 =======  ==============  ====  ===========  =========  ===========
 Edge     Interface       Pins  From x (um)  To x (um)  Mean pitch
 =======  ==============  ====  ===========  =========  ===========
-south    decoder stream  516   30.972       159.756    0.250 um
+south    decoder stream  516   30.924       124.188    0.181 um
 north    column port     520   159.996      288.780    0.248 um
 =======  ==============  ====  ===========  =========  ===========
 
@@ -75,11 +80,10 @@ and irq last.
 1.4 Layers
 ----------
 
-Signal routing uses M2 to M7 (run release, with no signal wire on M1, M8 or
-M9), and the supply pins are on M8. The LEF abstract obstructs M1 to M8 over
-the whole block except a strip of 2.15 um along its east edge, so the top can
-cross the block on M9 only. The top's M9 straps join the M8 supply pins of
-section 3.1.
+Signal routing uses M2 to M7 (run release-1.0, with no signal wire on M1,
+M8 or M9), and the supply pins are on M8. The LEF abstract obstructs M1 to
+M8 over the whole die, so the top can cross the block on M9 only. The top's
+M9 straps join the M8 supply pins of section 3.1.
 
 2. Clocks, resets and port timing
 =================================
@@ -101,52 +105,55 @@ clk_cfg  562.5 MHz  1777.6 ps   DSP PLL, 1:2 with clk_dsp            40 ps
 
 Every register and macro of the block is clocked on the rising edge. The
 constraints assume a 50% duty cycle and a BUFx4_ASAP7_75t_R driving each
-clock pin. Every rising edge of clk_cfg must coincide with a rising edge of
-clk_dsp, within the window of section 2.4. Each clock must run while its
-reset is asserted.
+clock pin. The clock pins have no port buffer, and each drives the first
+buffers of its own tree directly. Every rising edge of clk_cfg must coincide
+with a rising edge of clk_dsp, within the window of section 2.4. Each clock
+must run while its reset is asserted.
 
 2.2 Clock latency
 -----------------
 
 Each clock has its own tree from its pin, and the insertion delay is limited
 to 350 ps, offsets included. The clock report (``make check-clocks``) of the
-layout of run release measures each tree at SS, extracted, with late
-arrivals (5% derate), as given below.
+layout of run release-1.0 measures each tree at SS, extracted by the layout
+tool, with late arrivals (5% derate), as given below.
 
 =======  =====  =========  ==============  =========
 Clock    Sinks  Mean (ps)  Insertion (ps)  Skew (ps)
 =======  =====  =========  ==============  =========
-clk_dsp  5634   249.4      258.8           15.4
-clk_otn  5079   331.3      347.0           33.9
-clk_cfg  207    243.4      251.7           14.1
+clk_dsp  5634   221.3      231.2           17.6
+clk_otn  5102   263.8      276.8           33.9
+clk_cfg  207    222.4      226.0           7.1
 =======  =====  =========  ==============  =========
 
-Insertion is the latest arrival at a register or offset pin, and skew is the
-spread over the registers without the offset pins. The deliberate offsets of
--40 ps lie on the macro clock pins and the fill loop's read address
-registers, as *RXDF clock trees*, section 2 describes. No port register
-carries an offset.
+Insertion is the latest arrival at a register, macro clock pin or offset pin,
+and skew is the spread over the registers and macro clock pins without the
+offset pins. The only deliberate offset is -40 ps on the write clocks of the
+ten register files, in clk_dsp, as *RXDF clock trees*, section 2 describes.
+It was realized at -38.5 to -42.0 ps. The read clocks of the register files
+have no offset. No port register carries an offset.
 
 The port budgets count from the mean clock arrival over the registers of the
 clock, and the port registers must lie close to that mean. Sign-off of run
-release measures the arrivals from the clock pin, midway between early and
-late, at each corner, as listed below. The last column is the mean over all
-registers of the clock, which is the reference of the budgets. No port
-register lies more than 10.3 ps from it. These arrivals are 18 to 25 ps lower
-than those of the clock report, which takes the late arrival.
+release-1.0 measures the arrival at every register from the clock pin, at
+each corner and with its own extraction. The arrivals at the port registers
+are listed below. The last column is the mean over all registers of the
+clock, which is the reference of the budgets. No port register lies more
+than 11.0 ps from it. These means are 16 to 19 ps lower than those of the
+clock report, which takes the late arrival.
 
 =======  ======  ==============  ========  =========  ========  =================
 Clock    Corner  Port registers  Min (ps)  Mean (ps)  Max (ps)  All registers (ps)
 =======  ======  ==============  ========  =========  ========  =================
-clk_dsp  SS      516             225.5     228.2      233.1     229.3
-clk_dsp  TT      516             171.2     174.3      178.4     175.8
-clk_dsp  FF      516             142.5     146.3      150.2     147.9
-clk_otn  SS      520             296.3     298.6      301.3     306.6
-clk_otn  TT      520             231.5     233.1      235.2     239.0
-clk_otn  FF      520             197.2     199.1      201.3     203.7
-clk_cfg  SS      72              221.3     221.8      222.2     225.7
-clk_cfg  TT      72              166.1     166.7      167.0     168.8
-clk_cfg  FF      72              136.5     137.2      137.6     138.1
+clk_dsp  SS      516             199.4     201.1      203.2     202.8
+clk_dsp  TT      516             151.8     153.8      159.1     155.6
+clk_dsp  FF      516             126.8     129.4      136.8     131.1
+clk_otn  SS      520             234.6     240.4      245.3     245.5
+clk_otn  TT      520             186.6     190.6      194.7     192.6
+clk_otn  FF      520             161.3     165.0      168.8     165.4
+clk_cfg  SS      72              204.2     204.9      205.6     206.5
+clk_cfg  TT      72              154.4     155.2      155.8     155.2
+clk_cfg  FF      72              127.5     128.3      128.9     127.2
 =======  ======  ==============  ========  =========  ========  =================
 
 2.3 Matching the decoder's tree
@@ -156,44 +163,60 @@ The decoder and RXDF share clk_dsp, and the stream budget counts from the
 block's port registers. The top must balance its clk_dsp tree so that the
 decoder's stream registers are clocked together with those port registers.
 To do so, the top treats the block's clk_dsp pin as a sink with an insertion
-delay equal to the all-register mean of section 2.2 (229.3 ps at SS and
-147.9 ps at FF, run release), so the pin is reached that much earlier than
-the decoder's registers. Any skew left between the two counts against the
-budgets of section 2.6 in both directions. The framer is balanced in the same
-way on clk_otn, and the control fabric on clk_cfg.
+delay equal to the all-register mean of section 2.2 (202.8 ps at SS and
+131.1 ps at FF, run release-1.0), so the pin is reached that much earlier
+than the decoder's registers. Any skew left between the two counts against
+the budgets of section 2.6 in both directions. The framer is balanced in the
+same way on clk_otn, and the control fabric on clk_cfg.
 
 2.4 clk_cfg against clk_dsp
 ---------------------------
 
 Paths between clk_cfg and clk_dsp are timed as synchronous, with a clk_cfg
 edge on every second clk_dsp edge. Inside the block clk_cfg is balanced to
-clk_dsp (225.7 against 229.3 ps mean at SS, run release). A phase error
-between the two at the block's pins shifts these paths, and the worst of them
-set the window that the top must keep.
+clk_dsp (206.5 against 202.8 ps mean at SS, run release-1.0). A phase error
+between the two at the block's pins moves every slack of these paths by the
+same amount, and the worst of them set the window that the top must keep.
 
-The worst paths in each direction were reported between the two clocks on
-the layout and parasitics of run release, with the sign-off constraints of
-mode func. That timing session gave the same worst slacks overall as the
-run (+130.5 ps setup at SS, +7.3 ps hold at FF). Its results are given below.
+``make cfg-window`` times the final layout with the SPEF view of one corner,
+the Liberty of that corner alone and the constraints of mode func, once at SS
+and once at FF. It reports the worst setup and hold slack in each direction
+and the window of clk_cfg arrival that they leave. It fails if a clock is
+missing, if a loaded net has no parasitics, if a direction has no timed path,
+or if the window does not contain zero. Its results on the layout of run
+release-1.0 are given below.
 
-=======  =======  =====  ======  =========  ========================================
+=======  =======  =====  ======  =========  =================================
 From     To       Check  Corner  Slack      Endpoint
-=======  =======  =====  ======  =========  ========================================
-clk_cfg  clk_dsp  setup  SS      +274.0 ps  u_compactor.u_tracker.runs_numerator_q[2]
-clk_cfg  clk_dsp  hold   SS      +77.4 ps   u_dsp_events.clear_seen_q
-clk_cfg  clk_dsp  hold   FF      +21.4 ps   u_dsp_events.clear_seen_q
-clk_dsp  clk_cfg  setup  SS      +498.3 ps  u_regfile.rdata_q[11]
-clk_dsp  clk_cfg  hold   SS      +92.2 ps   u_regfile.irq_q
-clk_dsp  clk_cfg  hold   FF      +46.9 ps   u_regfile.rdata_q[21]
-=======  =======  =====  ======  =========  ========================================
+=======  =======  =====  ======  =========  =================================
+clk_cfg  clk_dsp  setup  SS      +264.7 ps  u_compactor.u_input_slice.ready_q
+clk_cfg  clk_dsp  setup  FF      +549.6 ps  u_compactor.u_input_slice.ready_q
+clk_cfg  clk_dsp  hold   SS      +64.8 ps   u_dsp_events.irq_status_q[1]
+clk_cfg  clk_dsp  hold   FF      +18.2 ps   u_dsp_events.irq_status_q[1]
+clk_dsp  clk_cfg  setup  SS      +453.2 ps  u_regfile.rdata_q[0]
+clk_dsp  clk_cfg  setup  FF      +625.6 ps  u_regfile.rdata_q[0]
+clk_dsp  clk_cfg  hold   SS      +77.4 ps   u_regfile.irq_q
+clk_dsp  clk_cfg  hold   FF      +38.2 ps   u_regfile.irq_q
+=======  =======  =====  ======  =========  =================================
 
 A late clk_cfg takes from the setup of the clk_cfg to clk_dsp paths and from
 the hold of the clk_dsp to clk_cfg paths. An early clk_cfg takes from the
-other two. The rising edge of clk_cfg at its pin must therefore lie between
-21 ps before and 46 ps after that of clk_dsp at its pin, at every corner,
-because hold at FF binds in both directions. The window comes on top of the
-uncertainties of section 2.1. Shift mode has the same hold slacks and far
-more setup slack.
+other two. The window is therefore 64.8 ps early to 77.4 ps late at SS, and
+18.2 ps early to 38.2 ps late at FF, where hold binds in both directions.
+Run by hand with a source latency of 60 ps added to clk_cfg, the script
+failed at FF on a hold slack of -21.8 ps from clk_dsp to clk_cfg, and the
+other three slacks moved by exactly 60 ps. It also failed on a SPEF of
+another design, on constraints without clk_cfg and on constraints that cut
+every path from clk_cfg to clk_dsp.
+
+The same sessions gave +112.7 ps as the worst setup slack of all paths at SS
+and +9.7 ps as the worst hold slack at FF, against +119.0 and +9.6 ps in
+sign-off, which extracts the layout itself. Timed by the same script with
+the parasitics of sign-off's extraction, the window at FF was 16.8 ps early
+to 38.5 ps late. The rising edge of clk_cfg at its pin must therefore lie
+between 16 ps before and 38 ps after that of clk_dsp at its pin, at every
+corner. The window comes on top of the uncertainties of section 2.1. It was
+measured in mode func only.
 
 2.5 Resets
 ----------
@@ -225,9 +248,15 @@ AXI4-Lite and irq   clk_cfg  west   890 ps        BUFx2_ASAP7_75t_R  10 fF
 scan, shift mode    chain's  west   4 ns          BUFx2_ASAP7_75t_R  10 fF
 ==================  =======  =====  ============  =================  ====
 
-Every data port has a register next to its pin, with at most a buffer or an
-inverter between them. The exceptions are s_axil_bready and s_axil_rready,
-which pass one gate (*RXDF interface and behaviour*, section 8.1).
+Every data port has a register next to its pin. An input reaches its
+register through an HB4xp67 delay cell, which gives the input its hold time,
+and at most two further buffers. An output is driven by an inverter, because
+the scan flop has an inverting output only, and on 39 column and stream
+ports by a buffer as well. The exceptions are s_axil_bready and
+s_axil_rready, which pass one gate (*RXDF interface and behaviour*, section
+8.1). In run release-1.0, 32 AXI4-Lite inputs reach no cell, because no
+register stores their bits: s_axil_araddr[1:0], s_axil_awaddr[1:0],
+s_axil_wdata[31:7] and s_axil_wstrb[3:1].
 
 3. Power
 ========
@@ -245,26 +274,27 @@ across the M4 supply pins of each register file, and M1 and M2 rails.
 3.2 Power at the sustained workload
 -----------------------------------
 
-The power of run release was computed on the testbench's sustained workload.
-That run carries five OTUC4 frames (I = 240, S = P = 4) at about 523 Gb/s of
-information, with all three clocks at their sign-off periods. Its activity
-was taken from the final netlist simulated without delays, over the whole
-6,192 ns of the run including reset and start-up. Power was computed at TT
-(0.7 V) with extracted parasitics, and is listed below.
+The power of run release-1.0 was computed on the testbench's sustained
+workload. That run carries three OTUC4 frames (I = 240, S = P = 4) at about
+523 Gb/s of information, with two OTUC3 frames (I = 120, S = P = 2) between
+them. All three clocks run at their sign-off periods. Its activity was taken
+from the final netlist simulated without delays, over the whole 6,192 ns of
+the run including reset and start-up. Power was computed at TT (0.7 V) with
+extracted parasitics, and is listed below.
 
 ==========================  ==========
 Group                       Power (mW)
 ==========================  ==========
 register files (10)         59.5
-sequential cells            12.1
-combinational cells         13.8
-clock network               8.4
-total                       93.8
+sequential cells            11.9
+combinational cells         12.9
+clock network               7.9
+total                       92.2
 leakage, within the above   1.4
 ==========================  ==========
 
 These figures are estimates. The register files' Liberty is typical only and
-gives their whole power, 5.97 to 5.99 mW for each 128x64 bank and 5.85 mW for
+gives their whole power, 5.96 to 5.99 mW for each 128x64 bank and 5.85 mW for
 each 64x64 queue macro. Glitch power is not counted. Power at SS and FF was
 not computed, nor was leakage at 100 C.
 
@@ -272,20 +302,20 @@ not computed, nor was leakage at 100 C.
 ------------------
 
 The requirements limit the static drop to 2% per rail, and the drops of the
-block and of the top add. Sign-off of run release computed the block's own
-drop at the power of section 3.2 and 0.7 V, with each net held at the supply
-over the whole length of its 11 M8 straps. The drop and what it leaves for
-the top are given below.
+block and of the top add. Sign-off of run release-1.0 computed the block's
+own drop at the power of section 3.2 and 0.7 V, with each net held at the
+supply over the whole length of its 11 M8 straps. The drop and what it
+leaves for the top are given below.
 
 ====  =========  ============  ========================  ======================
 Rail  Drop (mV)  Drop (%)      Worst point               Left for the top
 ====  =========  ============  ========================  ======================
-VDD   9.81       1.40          bank 1, (185.7, 19.1) um  0.60% (4.2 mV at 0.7 V)
-VSS   9.35       1.34          bank 1, (185.7, 18.7) um  0.66% (4.6 mV at 0.7 V)
+VDD   9.80       1.40          bank 1, (185.7, 19.1) um  0.60% (4.2 mV at 0.7 V)
+VSS   9.34       1.33          bank 1, (185.7, 18.7) um  0.67% (4.7 mV at 0.7 V)
 ====  =========  ============  ========================  ======================
 
 The top's grid must keep its own drop at every point of the block's M8
-straps within the share above, while it carries about 134 mA into the
+straps within the share above, while it carries about 132 mA into the
 block. Because the block was analysed with each strap held at the supply
 along its whole length, the top's M9 straps must cross the M8 straps often
 enough that the drop along a strap between two crossings also stays within
@@ -308,18 +338,21 @@ released. With scan_en at 1 the scan flops take their scan inputs and the
 clock gates are enabled. Both inputs must be held at 0 in functional
 operation. Shift is timed at 100 MHz, with all three clocks at 10 ns, and the
 scan ports have the 4 ns budget of section 2.6 against the clock of their
-chain. In run release the worst shift-mode paths had +746.1 ps of setup at SS,
-on a crossing bound, and +7.3 ps of hold at FF.
+chain. In run release-1.0 the worst shift-mode paths had +721.3 ps of setup
+at SS, on the bound of the configuration word from clk_cfg to clk_otn, and
++9.7 ps of hold at FF.
 
 4.2 Chains
 ----------
 
 Every flip-flop except the 126 synchronizer flops is on one of 16 chains,
 and each chain stays within one clock domain, so no lockup latch is needed.
-Chain i runs from scan_in[i] to scan_out[i]. The ASAP7 scan flop has an
-inverting output only, and a chain holds no other inverting cell, so a chain
-of odd length inverts the shifted data. The chains of the layout of run
-release are listed below.
+Chain i runs from scan_in[i] to scan_out[i]. The chains are stitched by
+location after placement and ordered again once the clock trees are built
+(*RXDF clock trees*, section 5). The ASAP7 scan flop has an inverting output
+only, and every chain holds an even number of other inverters, so a chain of
+odd length inverts the shifted data. The chains of the layout of run
+release-1.0 are listed below.
 
 ==========  =======  ======  ================
 Chains      Clock    Length  Data at scan_out
@@ -331,12 +364,12 @@ Chains      Clock    Length  Data at scan_out
 15          clk_otn  715     inverted
 ==========  =======  ======  ================
 
-The flow writes the order of the flops of every chain in scan_chains.tsv
-beside its placed database. ``make check-scan`` shifts a pattern through
-every chain of the final netlist in the simulator, and all 16 chains shifted
-as expected on the layout of run release. No test patterns have been
-generated, so the fault coverage is not known, and the capture cycle with
-test_mode at 1 has not been timed as a mode of its own.
+The flow writes the final order of the flops of every chain in
+scan_chains.tsv beside its final database. ``make check-scan`` shifts a
+pattern through every chain of the final netlist in the simulator, and all 16
+chains shifted as expected on the layout of run release-1.0. No test
+patterns have been generated, so the fault coverage is not known, and the
+capture cycle with test_mode at 1 has not been timed as a mode of its own.
 
 5. Hand-off views
 =================
@@ -372,8 +405,8 @@ chain map   rxdf_scan_chains.tsv            clock, scan ports, length, inversion
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 resistance and capacitance. The chain map is traced through the final netlist
-from each scan output back to its scan input, and must agree with the order
-written when the chains were stitched. A chain inverts when it holds an odd
+from each scan output back to its scan input, and must agree with the final
+order that the flow wrote. A chain inverts when it holds an odd
 number of inverting cells, scan flops included.
 
 5.2 Constraints
@@ -403,12 +436,12 @@ The models are used at the top as given below.
 - The arcs hold no delay of a port driver. The top's own drivers apply.
 - s_axil_awready and s_axil_wready are driven by one inverter. The late arc
   of each takes the other port at 46.08 fF, and the early arc a lighter
-  load, so both are pessimistic (late by 109.5 ps at SS).
-- The area attribute of the cell (11,343 um2) is not the outline, which the
+  load, so both are pessimistic (late by 113.2 ps at SS).
+- The area attribute of the cell (10,895 um2) is not the outline, which the
   LEF gives.
 
 Timed at the top from the mean clock arrival of section 2.2, the input slacks
-at the budgets come out 8.6 to 25.5 ps larger than in the block's own
+at the budgets come out 8.6 to 20.6 ps larger than in the block's own
 timing. The block's constraints launch an input from the late arrival at the
 reference register and give reconvergence credit against it.
 
@@ -427,19 +460,20 @@ the block. The LEF's class, size, supply pins and pin edges are checked, and
 every LEF pin must have a Liberty pin. ``make check-views-bad`` reads the FF
 model at SS and passes only if the read-back fails.
 
-The results of run views (*Hand-off views read back*, section 2) are given
-below. Every port of the top also met its budget at both corners, and the
-bad case failed on 44 items.
+The read-back of the views of run release-1.0 is summarized below. Every
+port of the top also met its budget at both corners, and the bad case failed
+on 43 items.
 
-======  ===============  ==================  ====================
+======  ===============  ==================  ========================
 Corner  Figures matched  Largest difference  Port
-======  ===============  ==================  ====================
-SS      40 of 40         3.2 ps              s_axil_rready, setup
-FF      40 of 40         1.2 ps              s_axil_rready, setup
-======  ===============  ==================  ====================
+======  ===============  ==================  ========================
+SS      40 of 40         2.9 ps              s_axil_rready, setup
+FF      40 of 40         1.6 ps              s_axil_arready, c2q early
+======  ===============  ==================  ========================
 
 The GDS, the netlist and the shift-mode SDC were not read back, and the arcs
 of the scan, reset and test ports were not compared. The models rest on the
-layout tool's extraction. Timed with the parasitics of run release instead,
-the block's figures at the compared ports moved by up to 5.4 ps. Figures
-that rest on the register files' typical-only Liberty are estimates.
+layout tool's extraction. Timed with the parasitics of sign-off's extraction
+instead, the block's figures at the compared ports moved by up to 5.7 ps
+(col_req hold at SS). Figures that rest on the register files' typical-only
+Liberty are estimates.
