@@ -73,9 +73,9 @@
       "+test=rates",
       "+test=runs",
       "+test=reset_dsp",
-      "+test=reset_dsp +seed=2",
       "+test=reset_otn",
-      "+test=reset_otn +seed=2",
+      "+test=reset_ratio +seed=2 +dsp_ns=16",
+      "+test=reset_ratio +seed=2 +otn_ns=1.4813",
       "+test=reset_cfg",
       "+test=errors",
       "+test=regs",

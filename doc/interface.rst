@@ -91,6 +91,14 @@ clk_dsp and clk_cfg come from one PLL, and every rising edge of clk_cfg
 coincides with a rising edge of clk_dsp. clk_otn is unrelated to both. The
 clocks must run while their reset is asserted.
 
+Either clock may run below its target frequency, provided that the frequency
+of clk_otn stays between 0.6 and 16 times that of clk_dsp. The lower limit
+comes from the CTRL word (section 8.3). The cfg side holds it for five clk_cfg
+cycles after each change, and the otn side needs up to five clk_otn cycles to
+capture it, plus up to one clk_dsp period of skew on the crossing. Nothing in
+the block limits the ratio in the other direction, and 16 is the widest ratio
+that the testbench covers.
+
 3.2 Resets
 ----------
 

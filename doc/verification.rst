@@ -15,7 +15,10 @@ interrupt bit with a reference model written from *RXDF interface and
 behaviour*. clk_cfg is made from clk_dsp so that their edges coincide, and
 clk_otn starts at a random phase. Every run asserts the 7-cycle request
 bound, that no handshake completes while its domain is in reset, and a
-watchdog. The runs are listed below.
+watchdog. The plusargs +dsp_ns and +otn_ns set the clock periods, clk_cfg
+follows clk_dsp, and every time bound of the bench scales with the periods.
+The two reset_ratio runs use them at the ends of the supported ratio range
+(*RXDF interface and behaviour*, section 3.1). The runs are listed below.
 
 +-----------------------+-------------------------------------------------------------+
 | Run                   | Content                                                     |
@@ -30,14 +33,24 @@ watchdog. The runs are listed below.
 | runs                  | words of more than K runs, runs longer than a word,         |
 |                       | S = P = 0, maximal S and P, random short blocks             |
 +-----------------------+-------------------------------------------------------------+
-| reset_dsp (2 seeds)   | rst_dsp_n alone mid-frame and near a frame boundary, a      |
+| reset_dsp             | rst_dsp_n alone mid-frame and near a frame boundary, a      |
 |                       | descriptor in the first cycle after, zero completion        |
 +-----------------------+-------------------------------------------------------------+
-| reset_otn (2 seeds)   | rst_otn_n alone, also just after a descriptor was queued,   |
-|                       | col_req in the first cycle after                            |
+| reset_otn             | rst_otn_n alone, also just after a descriptor was queued,   |
+|                       | col_req in the first cycle after, both flush bits of STATUS |
+|                       | clear once the flush bound has passed                       |
++-----------------------+-------------------------------------------------------------+
+| reset_ratio,          | rst_dsp_n and rst_otn_n alone mid-frame with clk_otn at 16  |
+| clk_dsp 16 ns         | times clk_dsp, a second reset of each side during the flush |
+|                       | of the first at eleven offsets, and the shortest otn reset  |
+|                       | begun just after a clk_dsp edge                             |
++-----------------------+-------------------------------------------------------------+
+| reset_ratio,          | the same with clk_otn at 0.6 times clk_dsp                  |
+| clk_otn 1.4813 ns     |                                                             |
 +-----------------------+-------------------------------------------------------------+
 | reset_cfg             | rst_cfg_n alone, an access in the first cycle after, the otn|
-|                       | side's configuration after one and two writes               |
+|                       | side's configuration after one and two writes, and two      |
+|                       | writes of COL_ENABLE while rst_otn_n is held, both ways     |
 +-----------------------+-------------------------------------------------------------+
 | errors                | every malformed input of the specification, section 4.3     |
 +-----------------------+-------------------------------------------------------------+
@@ -57,7 +70,8 @@ excused only in the exact cycles of a word's extra passes.
 
 Three further checks run outside the sign-off command. ``make test-sync``
 builds the design with a synchronizer model that adds a random cycle to each
-bit that changed near the edge, and runs the reset runs with four seeds.
+bit that changed near the edge, and runs every reset run of the bench, both
+reset_ratio runs included, with seeds 1 to 4. All 16 runs passed.
 ``make xcheck`` runs a four-state simulation in which every control output
 must be known after reset, and ``make xcheck-fault`` shows it failing with
 the reset pins unknown.
@@ -65,44 +79,88 @@ the reset pins unknown.
 2. Coverage and mutants
 =======================
 
-The run (``signoff run --only mutants,coverage``) on commit 73fba4b
-measured 99.4% of lines and 99.2% of branches. The mutants of that run and
-of the later bench (commit 72dcaaf) are summarized below.
+Coverage and mutants of the current bench, which adds the reset_ratio runs
+and the COL_ENABLE steps of reset_cfg, were measured by ``signoff run --only
+bench,mutants,coverage``. It reached 99.6% of lines and 99.5% of branches,
+against 99.4% and 99.2% on commit 73fba4b. The branch that restarts a flush
+from Seen was reached for the first time, and a copy of the design without
+that branch fails both reset_ratio runs. The mutants of three benches are
+summarized below.
 
-+-----------+---------------+-----------------+-----+
-| Draw      | First bench   | Current bench   | Bar |
-+===========+===============+=================+=====+
-| all       | 26 of 30      | 28 of 30        | 26  |
-+-----------+---------------+-----------------+-----+
-| control   | 15 of 20      | 16 of 20        | 14  |
-+-----------+---------------+-----------------+-----+
++-----------+----------------+----------------+---------------+-----+
+| Draw      | Commit 73fba4b | Commit 72dcaaf | Current bench | Bar |
++===========+================+================+===============+=====+
+| all       | 26 of 30       | 28 of 30       | 29 of 30      | 26  |
++-----------+----------------+----------------+---------------+-----+
+| control   | 15 of 20       | 16 of 20       | 16 of 20      | 14  |
++-----------+----------------+----------------+---------------+-----+
 
-Six mutants still survive. None of them changes what the ports show, for the
-reasons below, and they are kept as known weaknesses of the bench.
+Mutant 11 lets the otn side leave Stop without seeing the dsp side stop. It
+is caught by the reset_ratio run at clk_dsp 16 ns, whose shortest otn resets
+pass through reset and the Stop dwell between two clk_dsp edges. The dsp side
+never sees Stop, the otn side waits in Clear, and STATUS still shows the otn
+flush after the flush bound. The run fails on the mutant with the
+synchronizer model too, for seeds 1 to 4.
+
+Five mutants survive. Each is listed below with the reason that no run of
+the bench can show it at the ports, and each stays a known survivor.
 
 +--------+-----------------------------------------+-------------------------------------------+
 | Mutant | Change                                  | Why the ports do not show it              |
 +========+=========================================+===========================================+
 | 15     | write clock of bank 4 inverted          | the write lands half a clk_dsp cycle      |
-|        |                                         | earlier with the same values, and a word  |
-|        |                                         | is read only several cycles after its     |
-|        |                                         | pointer crossed                           |
+|        |                                         | early with the same address and data,     |
+|        |                                         | which come from registers, and a word is  |
+|        |                                         | read only after its pointer has passed    |
+|        |                                         | three synchronizer stages                 |
 +--------+-----------------------------------------+-------------------------------------------+
-| 90,    | the reload of the otn configuration at  | the capture register has no reset and     |
-| 101    | the end of an otn reset, made constant  | already holds the value that would be     |
-|        | or dropped                              | reloaded                                  |
+| 90     | the otn configuration is reloaded in    | the capture register then follows the     |
+|        | every cycle of an otn reset, not once   | held word through the reset and ends it   |
+|        | at its end                              | with the same value, while the column     |
+|        |                                         | port is held through the reset and flush  |
 +--------+-----------------------------------------+-------------------------------------------+
-| 11     | the otn side leaves Stop without seeing | the dsp side stops within about 4.5 ns,   |
-|        | the dsp side stop                       | before the otn side's dwell ends          |
+| 101    | the reload of the otn configuration at  | the toggle synchronizer and the capture   |
+|        | the end of an otn reset is dropped      | register have no reset and keep running   |
+|        |                                         | while rst_otn_n is held, so each write    |
+|        |                                         | is captured when its toggle arrives and   |
+|        |                                         | the reload repeats a load already made    |
 +--------+-----------------------------------------+-------------------------------------------+
-| 92     | Clear to Seen without the far pointers  | the far side's Seen code crosses after    |
-|        | at zero                                 | its pointers, so Run never comes early;   |
-|        |                                         | the sync variant also passed with it      |
+| 92     | the otn side leaves Clear without its   | the dsp side clears its pointers in the   |
+|        | dwell and without the dsp pointers at 0 | cycle after it enters Clear and sends     |
+|        |                                         | Seen at least four cycles later, and the  |
+|        |                                         | otn side runs only after it sees Seen     |
 +--------+-----------------------------------------+-------------------------------------------+
-| 103    | tready rises only when the fill map is  | the extra stall falls only in cycles the  |
-|        | free                                    | pass rule already allows                  |
+| 103    | tready rises only when the fill map is  | it holds tready at 0 only in cycles in    |
+|        | free                                    | which the fill map is busy with extra     |
+|        |                                         | passes, a pad or a held descriptor, where |
+|        |                                         | the input may stall                       |
 +--------+-----------------------------------------+-------------------------------------------+
 
-Mutants 11 and 92 remove safeguards of the flush order whose hazard the
-bench cannot provoke, since it cannot skew one synchronizer against
-another beyond the sync variant's one cycle.
+Mutants 90 and 101 were run against two new steps of reset_cfg. In each, two
+CTRL writes change COL_ENABLE while rst_otn_n is held, so that the toggle ends
+at its level from before the reset, and the column port is checked after the
+reset (col_avail stays 0 with a frame held, or a frame is offered). Both
+mutants pass them. A copy of the design that ignores toggles during the reset
+and has no reload fails them. The reload would matter only if a toggle were
+lost, which needs a clk_otn period longer than the five clk_cfg cycles of one
+toggle level, far outside the supported ratio range.
+
+For mutant 92, the cleared dsp pointers reach the otn side at least three
+clk_dsp cycles ahead of the Seen code. Within the supported range that lead
+exceeds one clk_otn period plus one clk_dsp period of crossing skew, so even a
+synchronizer bit that settles a cycle late cannot make the otn side run on a
+stale pointer. The shorter Clear code that the lost dwell gives is harmless,
+because the dsp side also leaves Clear on Seen. Both reset_ratio runs passed
+on mutant 92 with the synchronizer model, for seeds 1 to 4.
+
+Mutant 103 drops the rule that raises tready while the skid register is
+empty, so tready rises only when the fill map is free in the next cycle. The
+two differ only when tready is 0, the skid register is empty and the fill map
+is busy, which needs an idle input cycle or a reset just before. The specification lists
+each cause of a busy fill map (a word's extra passes, a pad, a held
+descriptor) as a cycle in which the input may stall, and every beat is still
+taken in order. On a copy of the design with the mutant, s_axis_tready
+matched the design in every cycle of all twelve runs, because the driver
+keeps s_axis_tvalid high between the beats of an item. With random idle
+cycles added to the driver, it differed in a few cycles of the errors and
+reset_dsp runs, and both runs still passed.

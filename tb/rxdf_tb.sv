@@ -11,50 +11,7 @@ module rxdf_tb;
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
-  logic          clk_dsp = 1'b0;
-  logic          clk_otn = 1'b0;
-  logic          clk_cfg = 1'b0;
-  logic          rst_dsp_n = 1'b0;
-  logic          rst_otn_n = 1'b0;
-  logic          rst_cfg_n = 1'b0;
-
-  logic [511:0]  s_axis_tdata = '0;
-  logic          s_axis_tvalid = 1'b0;
-  logic          s_axis_tready;
-  logic          s_axis_tlast = 1'b0;
-  logic          s_axis_tuser = 1'b0;
-
-  logic [511:0]  col_data;
-  logic          col_valid;
-  logic          col_sof;
-  logic          col_eof;
-  logic [2:0]    col_otucn;
-  logic          col_avail;
-  logic          col_req = 1'b0;
-
-  logic [11:0]   s_axil_awaddr = '0;
-  logic          s_axil_awvalid = 1'b0;
-  logic          s_axil_awready;
-  logic [31:0]   s_axil_wdata = '0;
-  logic [3:0]    s_axil_wstrb = '0;
-  logic          s_axil_wvalid = 1'b0;
-  logic          s_axil_wready;
-  logic [1:0]    s_axil_bresp;
-  logic          s_axil_bvalid;
-  logic          s_axil_bready = 1'b0;
-  logic [11:0]   s_axil_araddr = '0;
-  logic          s_axil_arvalid = 1'b0;
-  logic          s_axil_arready;
-  logic [31:0]   s_axil_rdata;
-  logic [1:0]    s_axil_rresp;
-  logic          s_axil_rvalid;
-  logic          s_axil_rready = 1'b0;
-  logic          irq;
-
-  logic          scan_en = 1'b0;
-  logic          test_mode = 1'b0;
-  logic [15:0]   scan_in = '0;
-  logic [15:0]   scan_out;
+  `include "rxdf_tb_ports.svh"
 
   rxdf dut (.*);
 
@@ -69,19 +26,33 @@ module rxdf_tb;
   rxdf_random    rng;
   int            errors = 0;
 
-  // Delivery lags the input by the pipelines and the pointer crossing; a
-  // group written this long ago must be readable.
-  localparam real DELIVERY_MARGIN_NS = 40.0;
-
-  // A flush ends within 64 cycles of the slower clock after its reset ends.
-  localparam real FLUSH_BOUND_NS = 64.0 + 10.0;
-
   // Inputs change this long after the edge that starts their cycle, like a
   // register's output, so no process order at the edge can matter.
   localparam real DRIVE_DELAY = 0.1;
 
-  // The otn side follows CTRL within 40 clk_cfg cycles.
-  localparam real CTRL_SETTLE_NS = 40.0 * 1.7776 + 10.0;
+  // Bounds that follow the clock periods, set once the periods are known
+  real           delivery_margin_ns;
+  real           flush_bound_ns;
+  real           ctrl_settle_ns;
+  real           time_scale;
+
+  function automatic void set_bounds();
+    real slower = (dsp_period > otn_period) ? dsp_period : otn_period;
+
+    // Delivery lags the input by the pipelines and the pointer crossing; a
+    // group written this long ago must be readable.
+    delivery_margin_ns = 22.0 * dsp_period + 20.0 * otn_period;
+
+    // A flush ends within 64 cycles of the slower clock after its reset ends.
+    flush_bound_ns = 64.0 * slower + 10.0;
+
+    // The otn side follows CTRL within 40 clk_cfg cycles.
+    ctrl_settle_ns = 40.0 * 2.0 * dsp_period + 10.0 * otn_period;
+
+    // Time-outs and the watchdog stretch with the slower clock
+    time_scale = (dsp_period / 0.8888 > otn_period) ? dsp_period / 0.8888 : otn_period;
+    if (time_scale < 1.0) time_scale = 1.0;
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -502,7 +473,7 @@ module rxdf_tb;
     if (col_frame.gap_exempt || col_frame.may_zero) return;
     group_last = (col_index / int'(col_frame.otucn)) * int'(col_frame.otucn) + int'(col_frame.otucn) - 1;
     if (col_frame.word_ready_time[group_last] != 0 &&
-        $realtime - col_frame.word_ready_time[group_last] > DELIVERY_MARGIN_NS)
+        $realtime - col_frame.word_ready_time[group_last] > delivery_margin_ns)
       fail($sformatf("col_valid is 0 before word %0d of %s although its group was written %0.1f ns ago",
                      col_index, col_frame.describe(), $realtime - col_frame.word_ready_time[group_last]));
   endfunction
@@ -545,7 +516,7 @@ module rxdf_tb;
         if (col_avail === 1'b1) begin
           if (col_state == COL_FRAME || (col_state == COL_WAIT_SOF && otn_cycle - col_accept_cycle >= 2))
             fail("col_avail is 1 after its frame was requested");
-          if (!col_enable_model && $realtime - col_enable_time > CTRL_SETTLE_NS)
+          if (!col_enable_model && $realtime - col_enable_time > ctrl_settle_ns)
             fail("col_avail is 1 while CTRL.COL_ENABLE is 0");
           if (expect_queue.size() == 0)
             fail("col_avail is 1 with no frame accepted at the input");
@@ -793,7 +764,7 @@ module rxdf_tb;
     request_after_otn_reset = request_after;
     do @(posedge clk_otn); while (otn_rise_edges < 3);
     foreach (expect_queue[i]) expect_queue[i].must_drop = 1'b1;
-    otn_keep_after = $realtime + FLUSH_BOUND_NS;
+    otn_keep_after = $realtime + flush_bound_ns;
     expected.clear_otn();
     expected.irq_unknown |= IRQ_OTN_MASK;
   endtask
@@ -870,14 +841,19 @@ module rxdf_tb;
     item_queue.push_back(f);
   endfunction
 
+  task automatic slower_edge();
+    if (dsp_period > otn_period) @(posedge clk_dsp);
+    else @(posedge clk_otn);
+  endtask
+
   task automatic wait_input_done(real timeout_ns = 100000.0);
-    realtime limit = $realtime + timeout_ns;
+    realtime limit = $realtime + timeout_ns * time_scale;
     while ((item_queue.size() > 0 || driver_busy) && $realtime < limit) @(posedge clk_dsp);
     if (item_queue.size() > 0 || driver_busy) fail("the decoder stream did not drain");
   endtask
 
   task automatic wait_delivered(real timeout_ns = 100000.0);
-    realtime limit = $realtime + timeout_ns;
+    realtime limit = $realtime + timeout_ns * time_scale;
     wait_input_done(timeout_ns);
     while ((next_certain_pending() || col_state != COL_IDLE) && $realtime < limit) @(posedge clk_otn);
     if (next_certain_pending() || col_state != COL_IDLE)
@@ -898,7 +874,7 @@ module rxdf_tb;
   endfunction
 
   task automatic wait_column_frame_started(int min_words_left, real timeout_ns = 50000.0);
-    realtime limit = $realtime + timeout_ns;
+    realtime limit = $realtime + timeout_ns * time_scale;
     while (!(col_state == COL_FRAME && col_frame.column_words - col_index >= min_words_left && col_index > 20)
            && $realtime < limit) @(posedge clk_otn);
     if ($realtime >= limit) fail("no column frame in progress to reset");
@@ -1060,7 +1036,7 @@ module rxdf_tb;
     cut = col_frame;
     for (int i = 0; i < 3; i++) void'(queue_frame(rng.range(400, 3000), rng.range(0, 30), rng.range(0, 30), rng.range(2, 4)));
     pulse_dsp_reset(rng.range(4, 9));
-    while (last_completed != cut && $realtime < 90000.0) @(posedge clk_otn);
+    while (last_completed != cut && $realtime < 90000.0 * time_scale) @(posedge clk_otn);
     if (!last_completed_zeroed) fail("the column frame in progress at the dsp reset was not completed with zeros");
     wait_delivered();
     retire_dropped();
@@ -1079,11 +1055,26 @@ module rxdf_tb;
   // --------------------------------------------------------------------------
   // Test: otn reset alone
   // --------------------------------------------------------------------------
+  // Called as a reset ends. A flush that never ends would stall every later
+  // step, so the run stops at the first one.
+  task automatic expect_flush_done(string where);
+    logic [31:0] status;
+    realtime limit = $realtime + flush_bound_ns + ctrl_settle_ns;
+    while ($realtime < limit) @(posedge clk_cfg);
+    read_register(REG_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("%s: STATUS reads 0x%08h after the flush bound", where, status));
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  endtask
+
   task automatic reset_otn_checked(int hold_cycles);
     int dropped_before = frames_dropped_seen;
     int pending = expect_queue.size() + (col_state != COL_IDLE ? 1 : 0);
     pulse_otn_reset(hold_cycles);
     framer_mode = FRAMER_EAGER;
+    expect_flush_done("otn reset");
     while ($realtime < otn_keep_after) @(posedge clk_dsp);
     void'(queue_frame(rng.range(1000, 4000), rng.range(0, 4), rng.range(0, 4), rng.range(2, 4)));
     wait_delivered();
@@ -1121,6 +1112,57 @@ module rxdf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: resets at an end of the clock ratio range
+  // --------------------------------------------------------------------------
+  task automatic test_reset_ratio();
+    rxdf_frame cut;
+    framer_mode = FRAMER_EAGER;
+
+    // dsp reset with a column frame in progress
+    for (int i = 0; i < 3; i++) void'(queue_frame(rng.range(600, 3000), rng.range(0, 20), rng.range(0, 20), 2));
+    wait_column_frame_started(200);
+    cut = col_frame;
+    pulse_dsp_reset(rng.range(4, 9));
+    while (last_completed != cut && $realtime < 90000.0 * time_scale) @(posedge clk_otn);
+    if (!last_completed_zeroed) fail("the column frame in progress at the dsp reset was not completed with zeros");
+    wait_delivered();
+    retire_dropped();
+    check_counters("reset_ratio dsp reset");
+
+    // otn reset mid-frame
+    for (int i = 0; i < 3; i++) void'(queue_frame(rng.range(600, 3000), rng.range(0, 20), rng.range(0, 20), 2));
+    wait_column_frame_started(200);
+    reset_otn_checked(rng.range(4, 8));
+
+    // A second reset of one side during the flush of the first, at offsets
+    // that put some of them in the other side's Seen phase, which restarts
+    // the flush there
+    for (int offset = 0; offset <= 40; offset += 4) begin
+      pulse_dsp_reset(4);
+      repeat (offset) slower_edge();
+      pulse_dsp_reset(4);
+      expect_flush_done("second dsp reset");
+      pulse_otn_reset(4, 1'b0);
+      repeat (offset) slower_edge();
+      pulse_otn_reset(4, 1'b0);
+      expect_flush_done("second otn reset");
+    end
+    for (int i = 0; i < 2; i++) void'(queue_frame(rng.range(600, 3000), rng.range(0, 20), rng.range(0, 20), 2));
+    wait_delivered();
+    retire_dropped();
+    check_counters("reset_ratio resets during a flush");
+    settle_irq_bits();
+
+    // Shortest otn reset, begun just after a clk_dsp edge. With clk_dsp at
+    // its slow end the otn side's reset and Stop dwell pass between two
+    // clk_dsp edges, and the dsp side must still join the flush.
+    for (int i = 0; i < 2; i++) void'(queue_frame(rng.range(600, 3000), 0, 0, 2));
+    wait_column_frame_started(200);
+    @(posedge clk_dsp);
+    reset_otn_checked(4);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: cfg reset alone and the otn copy of CTRL
   // --------------------------------------------------------------------------
   task automatic expect_no_avail(int otn_cycles, string where);
@@ -1138,10 +1180,18 @@ module rxdf_tb;
 
   // A frame held since before the write must be offered and requested
   task automatic expect_avail(string where, int requests_before);
-    realtime limit = $realtime + CTRL_SETTLE_NS + 200.0;
+    realtime limit = $realtime + ctrl_settle_ns + 200.0 * otn_period;
     while (requests_accepted == requests_before && $realtime < limit) @(negedge clk_otn);
     if (requests_accepted == requests_before)
       fail($sformatf("%s: no frame was offered with a frame held and COL_ENABLE at 1", where));
+  endtask
+
+  // Two CTRL writes, both accepted while rst_otn_n is held low
+  task automatic write_ctrl_in_otn_reset(logic [31:0] first, logic [31:0] second);
+    do @(posedge clk_cfg); while (!otn_pin_low);
+    write_register(REG_CTRL, first);
+    write_register(REG_CTRL, second);
+    if (!otn_pin_low) fail("the CTRL writes did not end within the otn reset");
   endtask
 
   task automatic test_reset_cfg();
@@ -1170,6 +1220,31 @@ module rxdf_tb;
     requests_before = requests_accepted;
     write_register(REG_CTRL, 32'h0000_0003);
     expect_avail("CTRL written back to 3", requests_before);
+
+    // Two writes of COL_ENABLE during an otn reset, with the toggle back
+    // where it was before the reset: from 1 to 0
+    wait_column_frame_started(100);
+    fork
+      pulse_otn_reset(80, 1'b0);
+      write_ctrl_in_otn_reset(32'h0000_0001, 32'h0000_0001);
+    join
+    expect_no_avail(1200, "COL_ENABLE written 0 twice during an otn reset");
+    requests_before = requests_accepted;
+    write_register(REG_CTRL, 32'h0000_0003);
+    expect_avail("CTRL written back to 3", requests_before);
+
+    // The same from 0 to 1
+    for (int i = 0; i < 3; i++) void'(queue_frame(900, 20, 20, 2));
+    wait_column_frame_started(100);
+    write_register(REG_CTRL, 32'h0000_0001);
+    while (col_state != COL_IDLE) @(posedge clk_otn);
+    requests_before = requests_accepted;
+    fork
+      pulse_otn_reset(80, 1'b0);
+      write_ctrl_in_otn_reset(32'h0000_0003, 32'h0000_0003);
+    join
+    do @descriptor_event; while ($realtime < otn_keep_after);
+    expect_avail("COL_ENABLE written 1 twice during an otn reset", requests_before);
 
     // cfg reset with COL_ENABLE at 0 and accesses waiting through it
     for (int i = 0; i < 3; i++) void'(queue_frame(900, 20, 20, 2));
@@ -1223,7 +1298,7 @@ module rxdf_tb;
     wait_delivered();
     retire_dropped();
     expected.frames_dropped_min = 2;
-    expected.frames_dropped_max = frames_dropped_seen + 2;
+    expected.frames_dropped_max = frames_dropped_seen + 4;
     expected.words_discarded_unknown = 1'b1;
     expected.irq_unknown |= 7'(1 << IRQ_WORDS_DISCARDED) | 7'(1 << IRQ_FRAME_DROPPED);
     check_counters("reset_cfg");
@@ -1599,10 +1674,14 @@ module rxdf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", dsp_period));
+    void'($value$plusargs("dsp_ns=%f", dsp_period));
+    void'($value$plusargs("otn_ns=%f", otn_period));
+    set_bounds();
+    watchdog_ns *= time_scale;
     trace = $test$plusargs("trace");
     rng = new(64'(seed) * 64'h1000_0001 + 64'd77);
-    otn_phase = real'(rng.range(0, 999)) / 1000.0;
-    $display("NOTE test %s seed %0d, clk_dsp %0.4f ns, clk_otn phase %0.3f ns", test_name, seed, dsp_period, otn_phase);
+    otn_phase = real'(rng.range(0, 999)) / 1000.0 * otn_period;
+    $display("NOTE test %s seed %0d, clk_dsp %0.4f ns, clk_otn %0.4f ns from %0.3f ns", test_name, seed, dsp_period, otn_period, otn_phase);
     fork
       run_dsp_and_cfg_clocks();
       run_otn_clock();
@@ -1618,19 +1697,20 @@ module rxdf_tb;
       run_driver();
     join_none
     // Let any flush that follows the first reset end before traffic starts
-    repeat (150) @(posedge clk_otn);
+    repeat (150) slower_edge();
     case (test_name)
-      "workload":  test_workload();
-      "rates":     test_rates();
-      "runs":      test_runs();
-      "reset_dsp": test_reset_dsp();
-      "reset_otn": test_reset_otn();
-      "reset_cfg": test_reset_cfg();
-      "errors":    test_errors();
-      "regs":      test_regs();
-      "linerate":  test_linerate();
-      "requests":  test_requests();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "rates":       test_rates();
+      "runs":        test_runs();
+      "reset_dsp":   test_reset_dsp();
+      "reset_otn":   test_reset_otn();
+      "reset_ratio": test_reset_ratio();
+      "reset_cfg":   test_reset_cfg();
+      "errors":      test_errors();
+      "regs":        test_regs();
+      "linerate":    test_linerate();
+      "requests":    test_requests();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk_otn);
     $display("NOTE %0d frames accepted, %0d delivered, %0d dropped", frame_number, frames_delivered, frames_dropped_seen);

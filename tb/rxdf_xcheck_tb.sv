@@ -11,50 +11,7 @@ module rxdf_xcheck_tb;
   localparam real OTN_PERIOD = 1.0;
   localparam int  RUN_CYCLES = 400;
 
-  logic          clk_dsp = 1'b0;
-  logic          clk_otn = 1'b0;
-  logic          clk_cfg = 1'b0;
-  logic          rst_dsp_n;
-  logic          rst_otn_n;
-  logic          rst_cfg_n;
-
-  logic [511:0]  s_axis_tdata = '0;
-  logic          s_axis_tvalid = 1'b0;
-  logic          s_axis_tready;
-  logic          s_axis_tlast = 1'b0;
-  logic          s_axis_tuser = 1'b0;
-
-  logic [511:0]  col_data;
-  logic          col_valid;
-  logic          col_sof;
-  logic          col_eof;
-  logic [2:0]    col_otucn;
-  logic          col_avail;
-  logic          col_req = 1'b0;
-
-  logic [11:0]   s_axil_awaddr = '0;
-  logic          s_axil_awvalid = 1'b0;
-  logic          s_axil_awready;
-  logic [31:0]   s_axil_wdata = '0;
-  logic [3:0]    s_axil_wstrb = '0;
-  logic          s_axil_wvalid = 1'b0;
-  logic          s_axil_wready;
-  logic [1:0]    s_axil_bresp;
-  logic          s_axil_bvalid;
-  logic          s_axil_bready = 1'b1;
-  logic [11:0]   s_axil_araddr = '0;
-  logic          s_axil_arvalid = 1'b0;
-  logic          s_axil_arready;
-  logic [31:0]   s_axil_rdata;
-  logic [1:0]    s_axil_rresp;
-  logic          s_axil_rvalid;
-  logic          s_axil_rready = 1'b1;
-  logic          irq;
-
-  logic          scan_en = 1'b0;
-  logic          test_mode = 1'b0;
-  logic [15:0]   scan_in = '0;
-  logic [15:0]   scan_out;
+  `include "rxdf_tb_ports.svh"
 
   rxdf dut (.*);
 
@@ -97,6 +54,8 @@ module rxdf_xcheck_tb;
 
   initial begin
     reset_unknown = $test$plusargs("reset_x");
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
     rst_dsp_n = reset_unknown ? 1'bx : 1'b0;
     rst_otn_n = reset_unknown ? 1'bx : 1'b0;
     rst_cfg_n = reset_unknown ? 1'bx : 1'b0;

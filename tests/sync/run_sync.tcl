@@ -34,29 +34,46 @@ foreach source [dict get $bench files] {
   lappend files $source
 }
 
-exec verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+exec verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Itb \
   --top-module [dict get $bench top] -Mdir $work/obj -o rxdf_sync_tb \
   {*}$files >& $work/build.log
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
+# Every reset run of the bench, with its seed replaced by 1 to $seeds
+set runs {}
+foreach plusargs [dict get $bench plusargs] {
+  if {[regexp {\+test=reset_(dsp|otn|ratio)} $plusargs]} {
+    regsub -all {\s*\+seed=\d+} $plusargs {} plusargs
+    if {$plusargs ni $runs} {
+      lappend runs $plusargs
+    }
+  }
+}
+if {[llength $runs] == 0} {
+  puts "no reset runs in $design_file"
+  exit 1
+}
+set period [dict get [lindex [dict get $design clocks] 0] period_ns]
+
 set passed 0
 set failed 0
-foreach test {reset_dsp reset_otn} {
+foreach plusargs $runs {
+  set name [string map {+ "" " " ,} $plusargs]
   for {set seed 1} {$seed <= $seeds} {incr seed} {
-    set log $work/$test.seed$seed.log
-    catch {exec $work/obj/rxdf_sync_tb +test=$test +seed=$seed +period_ns=0.8888 >& $log}
+    set log $work/$name.seed$seed.log
+    catch {exec $work/obj/rxdf_sync_tb {*}$plusargs +seed=$seed +period_ns=$period >& $log}
     # The simulator's own report follows the bench's last line
     set lines [lsearch -all -inline -not [split [string trim [read [open $log]]] \n] "- *"]
     set failures [lsearch -all -inline $lines "BENCH FAIL*"]
     if {[lindex $lines end] eq "BENCH PASS" && [llength $failures] == 0} {
       incr passed
-      puts "$test seed $seed: pass"
+      puts "$name seed $seed: pass"
     } else {
       incr failed
-      puts "$test seed $seed: FAIL, see $log"
+      puts "$name seed $seed: FAIL, see $log"
       foreach line [lrange $failures 0 4] {
         puts "  $line"
       }
