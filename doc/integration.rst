@@ -108,7 +108,9 @@ constraints assume a 50% duty cycle and a BUFx4_ASAP7_75t_R driving each
 clock pin. The clock pins have no port buffer, and each drives the first
 buffers of its own tree directly. Every rising edge of clk_cfg must coincide
 with a rising edge of clk_dsp, within the window of section 2.4. Each clock
-must run while its reset is asserted.
+must run while its reset is asserted. A clock may run below its frequency,
+as long as clk_otn stays between 0.6 and 16 times the frequency of clk_dsp
+(*RXDF interface and behaviour*, section 3.1).
 
 2.2 Clock latency
 -----------------
