@@ -114,7 +114,8 @@ figures are those of run release-1.0.
 +-----+-------------------------------------------------------------------------+
 | R6  | reset_dsp, reset_otn and reset_cfg pass, with the handshake assertions  |
 +-----+-------------------------------------------------------------------------+
-| R7  | reset runs pass; the sync variant passed 8 of 8 runs (4 seeds each)     |
+| R7  | reset runs pass, with clk_otn at 16 and at 0.6 times clk_dsp too; the   |
+|     | sync variant passed 16 of 16 runs (4 seeds each)                        |
 +-----+-------------------------------------------------------------------------+
 | R8  | reset_cfg passes after one and after two writes                         |
 +-----+-------------------------------------------------------------------------+
@@ -143,8 +144,10 @@ figures are those of run release-1.0.
 | R13 | The floorplan check reads a starting utilization of 52.01% on the       |
 |     | placed design (run release-1.0), and fails on its bad case.             |
 +-----+-------------------------------------------------------------------------+
-| C1  | reset runs and the sync variant pass; the phase-3 check survives as     |
-|     | mutant 92, which no run can provoke (*RXDF verification*, section 2)    |
+| C1  | reset runs and the sync variant pass; the phase-3 pointer check         |
+|     | survives as mutant 92, equivalent at the ports because the far side     |
+|     | clears its pointers before it sends Seen (*RXDF verification*,          |
+|     | section 2); mutant 11, the Stop check, is caught at the 16:1 ratio      |
 +-----+-------------------------------------------------------------------------+
 | C2  | reset_dsp passes with zero completion and FRAMES_ZEROED                 |
 +-----+-------------------------------------------------------------------------+

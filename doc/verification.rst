@@ -81,19 +81,21 @@ the reset pins unknown.
 
 Coverage and mutants of the current bench, which adds the reset_ratio runs
 and the COL_ENABLE steps of reset_cfg, were measured by ``signoff run --only
-bench,mutants,coverage``. It reached 99.6% of lines and 99.5% of branches,
+bench,mutants,coverage`` and again by the whole sign-off of run release-1.0
+(commit feeb2dd), with the same figures. It reached 99.6% of lines and 99.5%
+of branches,
 against 99.4% and 99.2% on commit 73fba4b. The branch that restarts a flush
 from Seen was reached for the first time, and a copy of the design without
 that branch fails both reset_ratio runs. The mutants of three benches are
 summarized below.
 
-+-----------+----------------+----------------+---------------+-----+
-| Draw      | Commit 73fba4b | Commit 72dcaaf | Current bench | Bar |
-+===========+================+================+===============+=====+
-| all       | 26 of 30       | 28 of 30       | 29 of 30      | 26  |
-+-----------+----------------+----------------+---------------+-----+
-| control   | 15 of 20       | 16 of 20       | 16 of 20      | 14  |
-+-----------+----------------+----------------+---------------+-----+
++-----------+----------------+----------------+----------------+-----+
+| Draw      | Commit 73fba4b | Commit 72dcaaf | Commit feeb2dd | Bar |
++===========+================+================+================+=====+
+| all       | 26 of 30       | 28 of 30       | 29 of 30       | 26  |
++-----------+----------------+----------------+----------------+-----+
+| control   | 15 of 20       | 16 of 20       | 16 of 20       | 14  |
++-----------+----------------+----------------+----------------+-----+
 
 Mutant 11 lets the otn side leave Stop without seeing the dsp side stop. It
 is caught by the reset_ratio run at clk_dsp 16 ns, whose shortest otn resets

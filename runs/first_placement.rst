@@ -81,7 +81,7 @@ routing can fill, and 1.1% of the die lies above 100%. Thirteen of the edges
 lie in the east zone, each over by one or two tracks: seven at the pin edges
 of the desc queue macro and of banks 2 and 4, where most of the gcell lies over
 the macro, and six above banks 1 to 3 (y 54 to 57 um). The router's own lines
-are kept in tools/log_excerpts.rst.
+are kept in *Tool log excerpts*.
 
 The layout checks all passed: the starting utilization reads 51.96% on the
 placed design, every chain lies in one domain and ends on its port, and the

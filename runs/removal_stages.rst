@@ -12,8 +12,9 @@ Choice of the number of removal stages
 The complete RTL was synthesized at the SS corner with LVT cells and kept
 registers, once for each of K = 2, 3 and 4, on the RTL of 2026-12-20 before
 any timing fix. The table gives the synthesized counts. The placed count of
-K = 4 comes from the first placement (runs/first_placement.rst), which added
-about 3,500 cells in timing repair and the scan enable tree.
+K = 4 comes from the first placement (*First synthesis, placement and global
+route*), which added about 3,500 cells in timing repair and the scan enable
+tree.
 
 ===  ============  ==========  ===========  ====================
 K    Cells         Registers   Area (um2)   Placed cells

@@ -41,6 +41,7 @@ lead-flow3             GDS           +145 ps    0      +8.5 ps     0            
 east attempts 1 to 3   global route  -          -      -           -             see record  -           flow
 lead-flowV1            GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,205       sign-off
 views                  GDS           -          -      -           -             -           -           read-back
+release-1.0            GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,235       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -59,4 +60,5 @@ global route after the repair. Run lead-flow failed hold at FF, because the
 planned offsets stayed set as latencies, and run lead-flow2 failed the clock
 slew of 24 register clock pins. The east-zone attempts are given in *Run
 record: east-zone overflow of the global route*, and run views in
-*Hand-off views read back*.
+*Hand-off views read back*. Run release-1.0 is the clean-checkout build of
+release 1.0 (*Release run release-1.0*).

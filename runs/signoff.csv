@@ -1,16 +1,16 @@
 name,figure,value
 rxdf,bench_input_stall_cycles,0
 rxdf,bench_otuc4_frame_cycles,956
-rxdf,cell_area_um2,8683.05
+rxdf,cell_area_um2,8235.25
 rxdf,core_area_um2,19587.2
 rxdf,die_area_um2,21179
 rxdf,excepted_endpoints,608
 rxdf,exceptions,14
-rxdf,hold_slack_ns,0.007329
+rxdf,hold_slack_ns,0.009582
 rxdf,max_delays_ns,0.8888
 rxdf,period_ns,0.8888
-rxdf,power_mw,93.7671
-rxdf,setup_slack_ns,0.130503
+rxdf,power_mw,92.1569
+rxdf,setup_slack_ns,0.119026
 rxdf,synth_cells,44096
 rxdf,timed_endpoints,46384
-rxdf,wire_length_um,543994
+rxdf,wire_length_um,523848
