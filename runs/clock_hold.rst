@@ -46,14 +46,14 @@ Four stages stood at the clock pin before the first branch, and cost 100 ps:
 The worst paths through the offset pins on the layout of e081023, at SS
 with its extraction, were as follows.
 
-==============================  ===========  ==========
-Paths                           Setup (ps)   Hold (ps)
-==============================  ===========  ==========
-into the read-address registers 477.8        39.7
-from the read clocks (data)     598.2        91.1
-into the macros from clk_dsp    328.0        87.8
-into the macros from clk_otn    579.3        81.3
-==============================  ===========  ==========
+================================  ===========  ==========
+Paths                             Setup (ps)   Hold (ps)
+================================  ===========  ==========
+into the read-address registers   477.8        39.7
+from the read clocks (data)       598.2        91.1
+into the macros from clk_dsp      328.0        87.8
+into the macros from clk_otn      579.3        81.3
+================================  ===========  ==========
 
 The -40 ps on the read clocks and on the read-address registers bought no
 setup that the paths needed. Both moved together, so the read address saw
@@ -63,14 +63,14 @@ and the read inputs took 61 hold buffers (5.4 um2) in place of the 29 branch
 and delay buffers that the offsets needed.
 
 At first the read clocks were hung on the nearest leaf of the clk_otn tree
-that no clock gate follows (run lead-flow2). Sign-off's clock check failed
+that no clock gate follows (run tree-b). Sign-off's clock check failed
 that layout: 24 clock pins had a slew of up to 78.6 ps at TT against 60 ps.
 The leaves lie north of the macro row, and the leaf nearest banks 1 and 2
 drove them over about 50 um of wire besides its 24 registers. The read
 clocks now share a branch from the clock pin, built like an offset's and
-planned at the mean latency of clk_otn (run lead-flow3). The -40 ps on the write clocks stays:
-it covers the 50 ps of hold that the macros need on every write input, which
-the write paths pay from over 300 ps of setup.
+planned at the mean latency of clk_otn (run tree-c). The -40 ps on the write
+clocks stays: it covers the 50 ps of hold that the macros need on every
+write input, which the write paths pay from over 300 ps of setup.
 
 4. Hold buffers
 ===============
@@ -94,7 +94,7 @@ cell (about 30 ps at FF, against 12 ps for the BUFx2), since the budgets give
 the neighbours no hold time. The check of the hold-fix limit counts every
 delay cell with the repair's hold buffers.
 
-One run (lead-flow) failed sign-off hold at FF by 21.8 ps on 100 macro write
+One run (tree-a) failed sign-off hold at FF by 21.8 ps on 100 macro write
 inputs. The offsets had been removed ahead of the tree without naming their
 clock, which left them set, and with propagated clocks the timer then took
 -40 ps in place of the write clocks' arrival, so the repair saw no hold to
@@ -104,23 +104,27 @@ latency is still set.
 5. Before and after
 ===================
 
-The table compares the layout of e081023 with run lead-flow2, the first run
-with all the changes above. Clock figures are the clock report's, at SS on
-the layout tool's extraction.
+The table compares the layout of e081023 with run tree-b, the first with the
+new trees, scan order and port buffers, and with run release-1.0, the final
+layout, which adds the read-clock branch and the placement changes of *Run
+record: east-zone overflow of the global route*. Clock figures are the clock
+report's, at SS on the layout tool's extraction, and placed cells are the
+census's count.
 
-==========================  ===========  ===========
-Figure                      e081023      lead-flow2
-==========================  ===========  ===========
-clk_otn insertion           347.0 ps     292.8 ps
-clk_dsp insertion           258.8 ps     229.7 ps
-clk_cfg insertion           251.7 ps     225.6 ps
-clk_otn skew                33.9 ps      48.7 ps
-hold buffers (repair)       8,007        2,196
-hold-fix area               7.34%        2.77%
-placed cells                56,327       50,349
-offsets                     33 pins      10 pins
-==========================  ===========  ===========
+==========================  ===========  ===========  ============
+Figure                      e081023      tree-b       release-1.0
+==========================  ===========  ===========  ============
+clk_otn insertion           347.0 ps     292.8 ps     276.8 ps
+clk_dsp insertion           258.8 ps     229.7 ps     231.2 ps
+clk_cfg insertion           251.7 ps     225.6 ps     226.0 ps
+clk_otn skew                33.9 ps      48.7 ps      33.9 ps
+hold buffers (repair)       8,007        2,196        2,441
+hold-fix area               7.34%        2.77%        3.05%
+placed cells                56,327       50,349       50,793
+offsets                     33 pins      10 pins      10 pins
+==========================  ===========  ===========  ============
 
-On lead-flow2, sign-off's slack and electrical checks passed every item in
-both modes at SS, TT and FF. The whole sign-off of the final layout is in
-*Run record: release sign-off*.
+Hold-fix area counts the port delay cells from tree-b on. On tree-b,
+sign-off's slack and electrical checks passed every item in both modes at
+SS, TT and FF. The whole sign-off of the final layout is in *Release run
+release-1.0*, and every hold slack there is at least +9.6 ps.

@@ -35,11 +35,11 @@ signoff_first (a)      GDS           +154 ps    0      +1.5 ps     120          
 signoff_first (b)      GDS           +131 ps    0      -1.1 ps     0             -           8,615       sign-off
 signoff_first (c)      GDS           +131 ps    0      +7.3 ps     0             -           8,683       sign-off
 release                GDS           +131 ps    0      +7.3 ps     0             -           8,683       sign-off
-lead-flow              GDS           +118 ps    0      -21.8 ps    0             31 tracks   8,240       sign-off
-lead-flow2             GDS           +138 ps    0      +10.1 ps    0             48 tracks   8,184       sign-off
-lead-flow3             GDS           +145 ps    0      +8.5 ps     0             40 tracks   8,170       sign-off
+tree-a                 GDS           +118 ps    0      -21.8 ps    0             31 tracks   8,240       sign-off
+tree-b                 GDS           +138 ps    0      +10.1 ps    0             48 tracks   8,184       sign-off
+tree-c                 GDS           +145 ps    0      +8.5 ps     0             40 tracks   8,170       sign-off
 east attempts 1 to 3   global route  -          -      -           -             see record  -           flow
-lead-flowV1            GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,205       sign-off
+tree-d                 GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,205       sign-off
 views                  GDS           -          -      -           -             -           -           read-back
 release-1.0            GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,235       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
@@ -53,11 +53,11 @@ sign-off record, and DRC there is the sign-off deck's count. Run (c) is the
 final layout, whose clock offsets were trimmed and hold repaired on the
 extracted layout after detailed routing.
 
-The lead-flow runs rebuilt the clock trees and the scan order (*Run record:
+The tree runs rebuilt the clock trees and the scan order (*Run record:
 clock insertion and hold*). Their sign-off figures come from the slack,
 electrical and clocks checks alone, and their overflow is that of the final
-global route after the repair. Run lead-flow failed hold at FF, because the
-planned offsets stayed set as latencies, and run lead-flow2 failed the clock
+global route after the repair. Run tree-a failed hold at FF, because the
+planned offsets stayed set as latencies, and run tree-b failed the clock
 slew of 24 register clock pins. The east-zone attempts are given in *Run
 record: east-zone overflow of the global route*, and run views in
 *Hand-off views read back*. Run release-1.0 is the clean-checkout build of

@@ -810,7 +810,7 @@ module rxdf_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Helpers for tests
+  // Frame and register tasks
   // --------------------------------------------------------------------------
   function automatic rxdf_frame make_frame(int unsigned info_len, int unsigned short_len,
                                            int unsigned pad_len, int unsigned otucn);
