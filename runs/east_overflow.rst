@@ -139,7 +139,7 @@ no violation.
 ===================
 
 Attempts 2 and 3 were rebuilt on the current netlist and flow (commit
-e625d31), whose new clock trees and scan order need far fewer hold buffers.
+e014144), whose new clock trees and scan order need far fewer hold buffers.
 The table compares them with that commit alone (run ``new``), all with seed
 1. Clock figures come from the clock report on the routed layout.
 
@@ -173,7 +173,7 @@ banks 0 and 2, and five in the rebuilder at x = 207 to 213 um.
 =============
 
 R10 is not met. None of the three attempts reaches zero overflow in the east
-zone, and the best kept figure is that of attempt 2 on commit e625d31, with 19
+zone, and the best kept figure is that of attempt 2 on commit e014144, with 19
 east-zone edges after the repair and 50 in the first pass. The remaining
 cause is the demand on M6 over the macro row, where the write data of the far
 banks and the read data of the mixed lanes meet at the banks' pin edges, and

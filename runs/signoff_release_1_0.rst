@@ -24,7 +24,7 @@ passed, and the sign-off's verdict was:
    SIGNOFF PASS rxdf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The run wrote runs/signoff.csv, which is committed with this record. A
-rehearsal of the same build from commit 3bd366a, whose layout scripts are
+rehearsal of the same build from commit 1bc937d, whose layout scripts are
 the same, gave the same layout figures, clock table and census to the last
 digit. Only the bench figures differ, since the bench changed after it.
 ``signoff run --release`` was not run, because signoff/pending holds the
