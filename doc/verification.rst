@@ -82,7 +82,7 @@ the reset pins unknown.
 Coverage and mutants of the current bench, which adds the reset_ratio runs
 and the COL_ENABLE steps of reset_cfg, were measured by ``signoff run --only
 bench,mutants,coverage`` and again by the whole sign-off of run release-1.0
-(commit feeb2dd), with the same figures. It reached 99.6% of lines and 99.5%
+(commit 766330b), with the same figures. It reached 99.6% of lines and 99.5%
 of branches,
 against 99.4% and 99.2% on commit 73fba4b. The branch that restarts a flush
 from Seen was reached for the first time, and a copy of the design without
@@ -90,7 +90,7 @@ that branch fails both reset_ratio runs. The mutants of three benches are
 summarized below.
 
 +-----------+----------------+----------------+----------------+-----+
-| Draw      | Commit 73fba4b | Commit 72dcaaf | Commit feeb2dd | Bar |
+| Draw      | Commit 73fba4b | Commit 72dcaaf | Commit 766330b | Bar |
 +===========+================+================+================+=====+
 | all       | 26 of 30       | 28 of 30       | 29 of 30       | 26  |
 +-----------+----------------+----------------+----------------+-----+

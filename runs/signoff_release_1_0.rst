@@ -9,7 +9,7 @@ Release run ``release-1.0``
 1. Run
 ======
 
-Commit feeb2dd was cloned into an empty folder, with build/ linked to an
+Commit 766330b was cloned into an empty folder, with build/ linked to an
 empty cache folder, and built with two commands::
 
     make signoff
@@ -23,10 +23,13 @@ passed, and the sign-off's verdict was:
 
    SIGNOFF PASS rxdf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run wrote runs/signoff.csv, which is committed with this record. A
-rehearsal of the same build from commit 1bc937d, whose layout scripts are
-the same, gave the same layout figures, clock table and census to the last
-digit. Only the bench figures differ, since the bench changed after it.
+The run wrote runs/signoff.csv, which is committed with this record. Two
+earlier builds gave the same layout figures, clock table and census to the
+last digit: a rehearsal from commit 1bc937d, whose layout scripts are the
+same, and a first release run on a commit of the same content as 766330b
+whose log messages were reworded afterwards. The rehearsal's bench figures
+differ, since the bench changed after it. The whole run took about 40
+minutes.
 ``signoff run --release`` was not run, because signoff/pending holds the
 open east-zone overflow of design review R10.
 
