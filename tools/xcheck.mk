@@ -2,9 +2,10 @@
 # xcheck.mk : four-state reset check targets
 # ----------------------------------------------------------------------------
 
-# Control outputs known after reset
+# Control outputs known after reset, on rtl/ or on the patched copy
+XCHECK_SOURCE ?= .
 xcheck:
-	tclsh tools/xcheck.tcl
+	XCHECK_SOURCE=$(XCHECK_SOURCE) tclsh tools/xcheck.tcl
 
 # The same check with every reset pin unknown: this target must fail
 xcheck-fault:

@@ -7,21 +7,30 @@
 package require json
 
 set mode [lindex $argv 0]
+
+# A patched copy of the sources stands in XCHECK_SOURCE
+set source .
 set work build/xcheck
+if {[info exists env(XCHECK_SOURCE)] && $env(XCHECK_SOURCE) ne "."} {
+  set source $env(XCHECK_SOURCE)
+  set work build/xcheck-[file tail [file dirname $source]]
+}
 file mkdir $work
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-set design [json::json2dict [read [open design.json]]]
+set design [json::json2dict [read [open $source/design.json]]]
 set files [dict get $design files]
 # The kit clock gate has no model of its own in the kit's Verilog
-foreach model [concat tb/ICGx1_ASAP7_75t_L.sv [lsort [glob -nocomplain rtl/macros/*.sv]]] {
+set macros [lmap model [lsort [glob -nocomplain $source/rtl/macros/*.sv]] {string range $model [string length $source/] end}]
+foreach model [concat tb/ICGx1_ASAP7_75t_L.sv $macros] {
   if {$model ni $files} {
     set files [linsert $files 0 $model]
   }
 }
 lappend files tb/rxdf_xcheck_tb.sv
+set files [lmap file $files {file join $source $file}]
 
 set list_file $work/files.f
 set handle [open $list_file w]
