@@ -130,10 +130,63 @@ The table below gives what a reset of one domain alone does.
 +-----------+----------------------------------------------------------------------+
 | rst_cfg_n | AXI4-Lite accepts nothing during reset. CTRL and IRQ_ENABLE return   |
 |           | to their reset values, which take effect on the dsp side at once and |
-|           | on the otn side within 40 clk_cfg cycles. The otn sticky bits, held  |
+|           | on the otn side within 40 clk_cfg cycles. CTRL.COL_ENABLE therefore  |
+|           | falls to 0 on the otn side (section 3.3). The otn sticky bits, held  |
 |           | in clk_cfg, are cleared. Counters and the dsp sticky bits belong to  |
 |           | their own domains and keep their values.                             |
 +-----------+----------------------------------------------------------------------+
+
+3.3 Column enable across resets
+-------------------------------
+
+CTRL.COL_ENABLE resets to 0 from release 1.1 on, so that no frame is offered
+to the framer until software has written CTRL.COL_ENABLE = 1 after the slice
+is configured. Release 1.0 reset it to 1. RX_ENABLE resets to 1 in both
+releases. The otn side acts on a held copy of COL_ENABLE, which it loads on
+each transfer from the cfg side (section 8.3) and when its own reset ends.
+While COL_ENABLE is 0 on the otn side, col_avail stays 0, frames keep arriving
+and are held in the buffer, and the input stalls only when the buffer is
+full, as it does when the framer stops requesting (section 4.2). Once
+COL_ENABLE is 1 on the otn side, the oldest held frame is offered.
+
+The table below gives the effect of each reset on COL_ENABLE.
+
++------------------+------------------------------------------+------------------------------------------+
+| Reset            | Release 1.1                              | Release 1.0                              |
++==================+==========================================+==========================================+
+| rst_cfg_n alone  | CTRL reads 1 (COL_ENABLE 0) after the    | CTRL reads 3 after the reset. The otn    |
+|                  | reset. The cfg side sends its reset      | side takes COL_ENABLE = 1, so a frame    |
+|                  | values once, and the otn side takes      | held while software had COL_ENABLE at 0  |
+|                  | COL_ENABLE = 0 within 40 clk_cfg cycles  | is offered without a write.              |
+|                  | of the reset's end. col_avail falls      |                                          |
+|                  | one clk_otn cycle later.                 |                                          |
++------------------+------------------------------------------+------------------------------------------+
+| rst_otn_n alone  | The otn side reloads the held word when  | The same.                                |
+|                  | its reset ends, so COL_ENABLE keeps the  |                                          |
+|                  | value last written (1 stays 1, 0 stays   |                                          |
+|                  | 0). A write during the otn reset takes   |                                          |
+|                  | effect when the reset ends.              |                                          |
++------------------+------------------------------------------+------------------------------------------+
+| rst_dsp_n alone  | No effect on COL_ENABLE. The buffer is   | The same.                                |
+|                  | flushed (section 7) and col_avail falls  |                                          |
+|                  | with it.                                 |                                          |
++------------------+------------------------------------------+------------------------------------------+
+| All three        | COL_ENABLE is 0 and col_avail stays 0    | COL_ENABLE is 1, and the first frame is  |
+|                  | until software writes COL_ENABLE = 1,    | offered as soon as two groups of it are  |
+|                  | whatever the order in which the resets   | held.                                    |
+|                  | end.                                     |                                          |
++------------------+------------------------------------------+------------------------------------------+
+
+When COL_ENABLE falls on the otn side, by a write of 0 or by a cfg reset
+alone, only the offer is withdrawn. A frame that is offered and not yet
+requested stays in the buffer and is offered again when COL_ENABLE returns
+to 1. A col_req in a cycle in which col_avail is still 1 on the pin is
+accepted, and that frame is delivered in full. A col_req in the first cycle
+with col_avail at 0 is ignored and counted in REQ_IGNORED. A frame in
+delivery is completed. A write of CTRL in the first clk_cfg cycle after a
+cfg reset ends is accepted after the wait of section 8.1, and the value
+written reaches the otn side after the reset values, so the last value
+written is the one that holds.
 
 4. Decoder stream
 =================
@@ -271,7 +324,9 @@ is byte floor((64m + j) / n) of the group's word (64m + j) mod n. col_data is
 ----------------------------
 
 col_avail is 1 while the first two groups of the next frame are held,
-CTRL.COL_ENABLE is 1, and no frame is being delivered or waiting to start.
+CTRL.COL_ENABLE is 1 on the otn side, and no frame is being delivered or
+waiting to start. COL_ENABLE is 0 after reset (section 3.3), so the framer
+is offered no frame until software has enabled the column port.
 
 col_req is a request for one frame. It is accepted in a cycle A in which
 col_req and col_avail are both 1. Because both pass through port registers,
@@ -367,7 +422,7 @@ The registers are listed below.
 +========+==================+========+===================================================+
 | 0x000  | ID               | RO     | 0x5258_4446                                       |
 +--------+------------------+--------+---------------------------------------------------+
-| 0x004  | CTRL             | RW     | [0] RX_ENABLE (reset 1), [1] COL_ENABLE (reset 1) |
+| 0x004  | CTRL             | RW     | [0] RX_ENABLE (reset 1), [1] COL_ENABLE (reset 0) |
 +--------+------------------+--------+---------------------------------------------------+
 | 0x008  | STATUS           | RO     | [0] DSP_FLUSH, [1] OTN_FLUSH, [2] COL_AVAIL,      |
 |        |                  |        | [3] COL_ACTIVE, [15:8] BUFFER_LEVEL               |
@@ -417,7 +472,8 @@ in each domain. A counter that counts an event in the cycle in which its clear
 acts reads 0 afterwards. CTRL.COL_ENABLE reaches the otn side as a held word
 with a synchronized toggle. After a reset of the otn domain alone, the otn
 side reloads the held word, and after a reset of the cfg domain alone the cfg
-side sends its reset values once.
+side sends its reset values once, which sets COL_ENABLE to 0 on the otn side
+(section 3.3).
 
 8.4 Interrupts
 --------------
