@@ -35,7 +35,7 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-synth views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -165,6 +165,58 @@ $(FINAL_DEF): $(FLOW_BUILD)/final.key $(ROUTED_DB)
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS_MAKE) -o $(FINAL_DEF) do-gds
+
+# ----------------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------------
+# The patches of eco/ are applied to a copy of rtl/, tb/ and design.json, and
+# the copy's design.json names the copied files from the project's root. The
+# layout change is a stage of its own on the final 1.0 database, run as the
+# flow variant eco and finished by the flow's final report and GDS merge.
+ECO_BUILD   := $(abspath build/eco)
+ECO_SOURCE  := build/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/eco
+ECO_DEF     := $(ECO_RESULTS)/6_final.def
+ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+
+$(ECO_BUILD)/source.key: FORCE
+	@$(call update_key,$@,design.json $(RTL_SOURCES) $(wildcard rtl/macros/*) $(wildcard tb/*) $(ECO_PATCHES))
+
+$(ECO_BUILD)/synth.key: $(ECO_BUILD)/source.key FORCE
+	@$(call update_key,$@,$< $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
+	@$(call update_key,$@,$< flow/eco.tcl)
+
+eco-source: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/source.key
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $@
+
+eco-synth: $(ECO_BUILD)/synth/rxdf.v
+
+$(ECO_BUILD)/synth/rxdf.v: $(ECO_BUILD)/synth.key $(ECO_BUILD)/design.json
+	rm -rf $(ECO_BUILD)/synth
+	$(call run_synthesis,$(ECO_BUILD)/synth,$(FLOW_SDC),$(ECO_RTL))
+	cat $(ECO_BUILD)/synth/results.rpt
+
+eco: $(ECO_GDS)
+
+$(ECO_DEF): $(FLOW_BUILD)/eco.key $(FINAL_DEF)
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	for sdc in 6_0_start 6_1_fill 5_route; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	grep "^ECO" $(ORFS_WORK)/logs/asap7/rxdf/eco/6_0_eco.log
+
+$(ECO_GDS): $(ECO_DEF)
+	$(ORFS_MAKE) FLOW_VARIANT=eco do-gds
 
 layout-image: $(FINAL_DEF)
 	mkdir -p doc/images

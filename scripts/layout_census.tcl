@@ -132,6 +132,8 @@ foreach inst [$block getInsts] {
     set row repair_buffers
   } elseif { [regexp {^remap[0-9]+$} $name] } {
     set row repair_logic
+  } elseif { [regexp {^eco_} $name] } {
+    set row eco
   } elseif { $kind != "logic" || [regexp {^_[0-9]+_$} $name] } {
     lappend synthesized $inst
     continue
@@ -311,6 +313,7 @@ set labels {
   repair_buffers "repair buffers"
   repair_logic   "repair logic"
   port_buffers   "port buffers"
+  eco            "ECO cells"
   ties           "tie cells"
 }
 set row_cells [dict create]

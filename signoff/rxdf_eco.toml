@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# rxdf_eco.toml : sign-off configuration of the release 1.1 ECO
+# ----------------------------------------------------------------------------
+
+include = ["signoff/rxdf.limits.toml", "signoff/rxdf_block.toml"]
+design  = "build/eco/design.json"
+
+# Build folder of the layout, another one by -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
+# The patched RTL, synthesized as for release 1.0, is the netlist that the
+# bench and equivalence compare the ECO layout against.
+[files]
+synth = "build/eco/synth/rxdf.v"
+def   = "$flow/orfs/results/asap7/rxdf/eco/6_final.def"
+gds   = "$flow/orfs/results/asap7/rxdf/eco/6_final.gds"
+
+# ============================================================================
+# Frozen against release 1.0
+# ============================================================================
+
+[frozen]
+start  = "$flow/orfs/results/asap7/rxdf/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 changes the reset value of CTRL.COL_ENABLE by one gate added to the routed 1.0 layout, so logic, netlist and base layers change and nothing else may"
+
+# ============================================================================
+# ECO targets
+# ============================================================================
+
+[[goal]]
+figure = "cells_added"
+max    = 1
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 10
