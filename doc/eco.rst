@@ -39,31 +39,41 @@ releases need.
 
 In the 1.0 netlist the next state of u_regfile.ctrl_q[1] is one AO221 cell.
 It ORs three terms: the write data with the CTRL write strobe, the register's
-own output with the strobe inverted, and the synchronized cfg reset on its C
-input, which forces a 1. The new next state is the same function ANDed with
-the inverted reset,
+own value with the strobe inverted, and the synchronized cfg reset on its C
+input, which forces a 1. The write data reaches A2 through an inverter from
+the QN output of its own register, and the register's value reaches B1
+through an inverter from the flop's QN.
 
-    D = (write & data | ~write & q | reset) & ~reset = (write & data | ~write & q) & ~reset,
+The change is made with these cells alone, by storing the inverse of
+COL_ENABLE in the flop. With A2 moved to the inverted write data, the AO221
+computes
 
-so one 2-input AND between the AO221 and the flop's D pin is enough. The
-inverted reset already exists: the cfg reset reaches the AO221's C input
-through an inverter, whose input net (an OR2 output with ten loads) is the
-active-low reset. The ECO script finds each of these objects by query from
-the flop's name and stops if any of them is not as described.
+    s' = reset | write & ~data | ~write & s
 
-A metal-only change was looked for first and is not possible:
+so the reset stores 1, which is COL_ENABLE = 0, and a write stores the
+inverse of the data bit. The two loads that read the register's value then
+swap sides: the CTRL read multiplexer moves from QN to the inverter's output,
+and the gate that feeds the otn side's held word moves from the inverter's
+output to QN. The inverter itself, the AO221's B1 and the next scan flop's SI
+keep their nets, so the scan chain and its polarity are unchanged. Test mode
+holds the internal reset released, as before.
 
-- The 1.0 layout has no spare cells. The ECO script counts placed cells
-  whose output has no load, other than tie, tap, fill and decap cells, and
-  finds none.
-- The new next state depends on ctrl_q[1] itself. Its output feeds only the
-  CTRL read multiplexer, the inverter into the AO221 and the next flop of its
-  scan chain. None of these computes the new function, and none is free to
-  be rewired, because each still serves the 1.1 logic.
+The change is metal-only: no cell is added, removed, moved or resized, and
+only the wires of four nets change (the flop's QN, the inverter's output, and
+the write data bit and its inverse). The search for it went in this order:
 
-The new cell is an AND2x2 in LVT, like the cells around it. The change adds
-one cell and one net, and touches three nets: the AO221's output, the new D
-net and the active-low reset, which gains one load.
+- Spare cells. The 1.0 layout has none. The ECO script counts placed logic
+  cells whose outputs have no load and finds none.
+- A net that already carries the new next state or a term of it (the
+  active-low reset with the AO221's output). One exists, but using it needs a
+  new 2-input AND in front of the flop's D pin.
+- A change of the stored polarity, which keeps the AO221 as it is. This
+  needs the inverse of the write data bit, which is the QN net of its
+  register, and so needs no cell. It was chosen.
+
+The script finds each object by query from the flop's name, checks that the
+cells are an AO221 and two inverters wired as described, and stops if they
+are not.
 
 3. Layout
 =========
@@ -71,21 +81,19 @@ net and the active-low reset, which gains one load.
 The ECO stage reads the final 1.0 database and runs these steps, in this
 order, in one script:
 
-1. Check the netlist objects of section 2 and count spare cells.
-2. Remove the filler cells in the free sites nearest the flop, insert the
-   AND2 and connect it.
-3. Lock every start cell, legalize the new cell by detailed placement, and
-   check that no start cell moved.
-4. Refill the remaining gaps with filler cells of a prefix of their own.
-5. Incremental global route of the touched nets, with their old wires
-   removed.
-6. Detailed route, then an antenna check.
-7. Write the database for the flow's final report, which extracts the
+1. Find and check the objects of section 2, and count the spare cells.
+2. Remove the wires of the four nets and open an incremental global route.
+3. Move the pins as section 2 gives.
+4. Close the incremental global route, then route the four nets in detail.
+5. Check antennas, and stop on a violation or an unrouted net.
+6. Write the database for the flow's final report, which extracts the
    parasitics and writes DEF, netlist and SPEF, and for the GDS merge.
 
-No timing repair follows. The flop is in clk_cfg, whose worst setup slack in
-release 1.0 is +456.5 ps at SS, and the added gate only lengthens the path
-into D, so hold cannot get worse.
+Placement and filler cells are not touched, so no legalization runs. No
+timing repair follows either. Every path that changes starts and ends in
+clk_cfg or crosses to the otn side's held word. The clk_cfg setup slack of
+release 1.0 is +456.5 ps at SS, and sign-off times hold at SS and FF on the
+ECO layout as on any other.
 
 4. Sign-off
 ===========
@@ -95,18 +103,22 @@ includes the same locked limits and differs from signoff/rxdf.toml in these
 points:
 
 - design: the patched RTL and bench of build/eco/source.
-- files.synth: the patched RTL synthesized as for release 1.0, for the bench
-  on netlists and for equivalence.
+- files.synth: the patched RTL synthesized as for release 1.0. Sign-off's
+  equivalence check compares the ECO's final netlist with it, its RTL check
+  compares that netlist with the patched RTL, and its netlist simulation runs
+  the patched bench on both netlists.
 - files.def and files.gds: the ECO layout.
 - [frozen]: start is the final DEF of release 1.0, and ports, pins, pin
-  order, outline, clock tree and placement are kept. Logic and the netlist
-  change by design, and base layers change because a cell is added.
-- goals on the [frozen] figures: one cell added, no start cell moved, and
-  at most ten nets rerouted.
+  order, outline, clock tree, placement and base layers are kept. The logic
+  and the netlist change by design.
+- goals on the [frozen] figures: no cell added, none moved, and at most four
+  nets rerouted.
 
 ``make signoff`` builds both layouts and runs the project's own checks on
 each, with the four-state reset check on the patched RTL for release 1.1,
-and then ``signoff run`` on both configurations.
+and then ``signoff run`` on both configurations. ``make views`` builds the
+hand-off views of release 1.1 from the ECO layout, and ``make views
+LAYOUT=base`` those of release 1.0.
 
 5. Tests
 ========
@@ -115,11 +127,15 @@ The patched testbench enables the column port before traffic in every run
 that expects a frame, and adds the checks below to its existing runs.
 
 - COL_ENABLE reads 0 after each reset of the cfg domain, and after all three
-  together.
+  together. col_avail stays 0 at the pin after all three resets, released in
+  several orders, cfg and otn in the same cycle among them, until the write
+  of 1.
 - With COL_ENABLE at 0, col_avail stays 0 while frames arrive, until the
   write of 1. The input stalls only once the buffer is full.
-- A CTRL write in the first clk_cfg cycle after each reset ends.
-- An otn reset alone with COL_ENABLE at 1 reloads 1.
+- A CTRL write in the first clk_cfg cycle after each reset ends, accepted
+  within the bound of the interface document, section 8.1.
+- An otn reset alone reloads COL_ENABLE: 1 stays 1 and 0 stays 0, with frames
+  arriving.
 - A cfg reset alone in the middle of a frame, with the effect of section 3.3
   of the interface document on offered, accepted and delivered frames.
 

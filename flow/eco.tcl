@@ -15,12 +15,13 @@ proc eco_stop { message } {
 # ----------------------------------------------------------------------------
 # Objects of the change
 # ----------------------------------------------------------------------------
-# The next state of u_regfile.ctrl_q[1] is an AO221 whose C input is the cfg
-# reset, taken through an inverter from the active-low reset. Each object is
-# found from the flop and checked, so that another netlist stops the script.
+# The next state of u_regfile.ctrl_q[1] is an AO221: the write data through
+# an inverter on A2, the register's own value through an inverter on B1, and
+# the cfg reset on C, which forces a 1. Each object is found from the flop and
+# checked, so that another netlist stops the script.
 set flops {}
 foreach inst [$block getInsts] {
-  if { [string match {u_regfile.ctrl_q\[1\]*} [$inst getName]] } {
+  if { [string match {u_regfile.ctrl_q\[1\]*} [string map {\\ ""} [$inst getName]]] } {
     lappend flops $inst
   }
 }
@@ -29,32 +30,50 @@ if { [llength $flops] != 1 } {
 }
 set flop [lindex $flops 0]
 
-set d_pin     [$flop findITerm D]
-set next_net  [$d_pin getNet]
-set next_gate [[$next_net getFirstOutput] getInst]
-if { ![string match AO221* [[$next_gate getMaster] getName]] } {
-  eco_stop "the next state of [$flop getName] comes from [[$next_gate getMaster] getName], not an AO221"
-}
-if { [$next_net getITermCount] != 2 } {
-  eco_stop "net [$next_net getName] has loads besides the flop"
+proc driver_of { net } {
+  set iterm [$net getFirstOutput]
+  if { $iterm == "NULL" } {
+    eco_stop "net [$net getName] has no driver"
+  }
+  return [$iterm getInst]
 }
 
-set reset_net [[$next_gate findITerm C] getNet]
-set inverter  [[$reset_net getFirstOutput] getInst]
-if { ![string match INV* [[$inverter getMaster] getName]] } {
-  eco_stop "the AO221's C input comes from [[$inverter getMaster] getName], not an inverter"
+proc expect_master { inst pattern role } {
+  if { ![string match $pattern [[$inst getMaster] getName]] } {
+    eco_stop "$role is [$inst getName] ([[$inst getMaster] getName]), not $pattern"
+  }
 }
-set reset_n_net [[$inverter findITerm A] getNet]
+
+set next_net   [[$flop findITerm D] getNet]
+set next_gate  [driver_of $next_net]
+expect_master $next_gate AO221* "the next-state gate"
+
+set state_n_net    [[$flop findITerm QN] getNet]
+set state_net      [[$next_gate findITerm B1] getNet]
+set state_inverter [driver_of $state_net]
+expect_master $state_inverter INV* "the driver of B1"
+if { [[$state_inverter findITerm A] getNet] != $state_n_net } {
+  eco_stop "B1 is not the inverse of the flop's QN"
+}
+
+set data_net      [[$next_gate findITerm A2] getNet]
+set data_inverter [driver_of $data_net]
+expect_master $data_inverter INV* "the driver of A2"
+set data_n_net    [[$data_inverter findITerm A] getNet]
+
+set reset_net [[$next_gate findITerm C] getNet]
 
 puts "ECO flop           [$flop getName]"
 puts "ECO next state     [$next_gate getName] ([[$next_gate getMaster] getName]) on [$next_net getName]"
-puts "ECO cfg reset      [$reset_net getName], from [$inverter getName]"
-puts "ECO active-low     [$reset_n_net getName], [$reset_n_net getITermCount] pins"
+puts "ECO state          QN [$state_n_net getName], inverted [$state_net getName] by [$state_inverter getName]"
+puts "ECO write data     [$data_net getName] by [$data_inverter getName], inverse [$data_n_net getName]"
+puts "ECO cfg reset      [$reset_net getName]"
 
 # ----------------------------------------------------------------------------
-# Metal-only search
+# Spare cells
 # ----------------------------------------------------------------------------
-# A spare is a logic cell whose outputs drive nothing.
+# A spare is a logic cell whose outputs drive nothing. There are none, so the
+# change must be wired from the cells above.
 set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -74,116 +93,72 @@ foreach inst [$block getInsts] {
 }
 puts "ECO spare cells    $spares"
 
-set state_net [[$flop findITerm QN] getNet]
-foreach iterm [$state_net getITerms] {
-  if { [$iterm getInst] != $flop } {
-    puts "ECO state load     [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) [[$iterm getMTerm] getName]"
-  }
-}
-if { $spares > 0 } {
-  eco_stop "$spares spare cells exist; a metal-only change must be judged first"
-}
-
 # ----------------------------------------------------------------------------
-# Start cells
+# Metal-only change
 # ----------------------------------------------------------------------------
-set start_places {}
-foreach inst [$block getInsts] {
-  lappend start_places $inst [$inst getLocation] [$inst getPlacementStatus]
-}
-
-# ----------------------------------------------------------------------------
-# Free sites beside the flop
-# ----------------------------------------------------------------------------
-# Only the filler cells within two rows and 3 um of the flop are removed, and
-# the gaps left after placement are filled again.
-set flop_box [$flop getBBox]
-set window_x0 [expr { [$flop_box xMin] - 3000 }]
-set window_x1 [expr { [$flop_box xMax] + 3000 }]
-set window_y0 [expr { [$flop_box yMin] - 2 * [$flop_box getDY] }]
-set window_y1 [expr { [$flop_box yMax] + 2 * [$flop_box getDY] }]
-set removed_fillers 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] != "CORE_SPACER" } {
+# The flop stores the inverse of COL_ENABLE from now on. With A2 on the
+# inverted write data, the AO221 computes
+#   s' = reset | write & ~data | ~write & s
+# so reset stores 1, which reads as COL_ENABLE = 0. The loads that read the
+# register's value swap between QN and the inverter's output, apart from the
+# inverter itself, the AO221's B1 and the scan chain's next SI.
+set to_state {}
+foreach iterm [$state_n_net getITerms] {
+  set inst [$iterm getInst]
+  set pin  [[$iterm getMTerm] getName]
+  if { $inst == $flop || $inst == $state_inverter || $pin == "SI" } {
     continue
   }
-  set box [$inst getBBox]
-  if { [$box xMin] >= $window_x0 && [$box xMax] <= $window_x1 && [$box yMin] >= $window_y0 && [$box yMax] <= $window_y1 } {
-    odb::dbInst_destroy $inst
-    incr removed_fillers
+  lappend to_state $iterm
+}
+set to_state_n {}
+foreach iterm [$state_net getITerms] {
+  set inst [$iterm getInst]
+  if { $inst == $state_inverter || $iterm == [$next_gate findITerm B1] } {
+    continue
   }
-}
-puts "ECO fillers removed $removed_fillers"
-
-# ----------------------------------------------------------------------------
-# Incremental global route, opened before the netlist changes
-# ----------------------------------------------------------------------------
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# New gate
-# ----------------------------------------------------------------------------
-set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-set gate       [odb::dbInst_create $block $and_master eco_col_enable_reset]
-set gated_net  [odb::dbNet_create $block eco_col_enable_next]
-
-$d_pin disconnect
-$d_pin connect $gated_net
-[$gate findITerm A] connect $next_net
-[$gate findITerm B] connect $reset_n_net
-[$gate findITerm Y] connect $gated_net
-global_connect
-
-$gate setLocation [$flop_box xMin] [$flop_box yMin]
-$gate setPlacementStatus PLACED
-
-# ----------------------------------------------------------------------------
-# Placement of the new gate alone
-# ----------------------------------------------------------------------------
-foreach { inst location status } $start_places {
-  if { [$inst isPlaced] } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach { inst location status } $start_places {
-  if { [$inst isPlaced] } {
-    $inst setPlacementStatus $status
-  }
+  lappend to_state_n $iterm
 }
 
-set moved 0
-foreach { inst location status } $start_places {
-  if { [$inst getLocation] != $location } {
-    incr moved
-  }
-}
-puts "ECO gate placed    [$gate getLocation], [$gate getOrient]"
-puts "ECO cells moved    $moved"
-if { $moved > 0 } {
-  eco_stop "$moved start cells moved"
-}
-
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
-
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-set touched [list $next_net $gated_net $reset_n_net]
+set touched [list $state_n_net $state_net $data_net $data_n_net]
 foreach net $touched {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+
+foreach iterm $to_state {
+  puts "ECO rewired        [[$iterm getInst] getName] [[$iterm getMTerm] getName]: [$state_n_net getName] -> [$state_net getName]"
+  $iterm disconnect
+  $iterm connect $state_net
+}
+foreach iterm $to_state_n {
+  puts "ECO rewired        [[$iterm getInst] getName] [[$iterm getMTerm] getName]: [$state_net getName] -> [$state_n_net getName]"
+  $iterm disconnect
+  $iterm connect $state_n_net
+}
+set a2 [$next_gate findITerm A2]
+puts "ECO rewired        [$next_gate getName] A2: [$data_net getName] -> [$data_n_net getName]"
+$a2 disconnect
+$a2 connect $data_n_net
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+if { $antenna_nets != 0 } {
+  eco_stop "$antenna_nets nets break the antenna rule"
+}
 if { ![design_is_routed] } {
   eco_stop "nets are left unrouted"
 }

@@ -22,8 +22,8 @@ gds   = "$flow/orfs/results/asap7/rxdf/eco/6_final.gds"
 
 [frozen]
 start  = "$flow/orfs/results/asap7/rxdf/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 changes the reset value of CTRL.COL_ENABLE by one gate added to the routed 1.0 layout, so logic, netlist and base layers change and nothing else may"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "release 1.1 changes the reset value of CTRL.COL_ENABLE by rewiring cells of the routed 1.0 layout, so only the logic, the netlist and the wires of the touched nets may change"
 
 # ============================================================================
 # ECO targets
@@ -31,7 +31,7 @@ reason = "release 1.1 changes the reset value of CTRL.COL_ENABLE by one gate add
 
 [[goal]]
 figure = "cells_added"
-max    = 1
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -39,4 +39,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 10
+max    = 4
