@@ -180,7 +180,7 @@ The table below gives the effect of each reset on COL_ENABLE.
 When COL_ENABLE falls on the otn side, by a write of 0 or by a cfg reset
 alone, only the offer is withdrawn. A frame that is offered and not yet
 requested stays in the buffer and is offered again when COL_ENABLE returns
-to 1. A col_req in a cycle in which col_avail is still 1 on the pin is
+to 1, unless a flush (section 7) discards it first. A col_req in a cycle in which col_avail is still 1 on the pin is
 accepted, and that frame is delivered in full. A col_req in the first cycle
 with col_avail at 0 is ignored and counted in REQ_IGNORED. A frame in
 delivery is completed. A write of CTRL in the first clk_cfg cycle after a
@@ -330,8 +330,9 @@ is offered no frame until software has enabled the column port.
 
 col_req is a request for one frame. It is accepted in a cycle A in which
 col_req and col_avail are both 1. Because both pass through port registers,
-col_avail is still 1 in cycle A + 1 and is 0 from cycle A + 2 until that frame
-has ended. A col_req in cycle A + 1 is ignored. The first column word, with
+col_avail is 0 from cycle A + 2 until that frame has ended. It is still 1 in
+cycle A + 1, unless the offer was withdrawn in cycle A by COL_ENABLE or a
+flush, in which case it is already 0. A col_req in cycle A + 1 is ignored. The first column word, with
 col_sof, appears within 7 clk_otn cycles of cycle A (the design gives it in
 cycle A + 3). Any col_req in a cycle with col_avail at 0 (too early, or
 repeated within a frame), and one in cycle A + 1, is ignored and counted in
@@ -340,7 +341,8 @@ request is served when it comes: the frame waits with col_avail at 1.
 
 col_otucn shows n of the offered frame while col_avail is 1, is 0 in the
 cycles between acceptance and the first column word, and shows n of the frame
-being delivered from its first column word to its last.
+being delivered from its first column word to its last. At every other time,
+a frame held but not offered included, it is 0.
 
 6.3 Delivery
 ------------
@@ -363,7 +365,9 @@ frame's own. If no word was delivered yet, the first zero word carries
 col_sof. FRAMES_ZEROED counts the frame when the zero words start, and
 FRAMES_OUT counts every col_eof, zeroed frames included. The frame is counted in
 FRAMES_ZEROED. Frames that are held but not requested are discarded, and
-col_avail falls.
+col_avail falls. A col_req in the last cycle with col_avail at 1, which the
+otn side sees after it has stopped, is still accepted, and its frame of the n
+that col_otucn showed is delivered as zero words in the same way.
 
 7. Flush
 ========
@@ -408,7 +412,8 @@ An address outside the map gives SLVERR and reads 0. Reserved bits read 0.
 Writes to read-only registers answer OKAY and change nothing. A write may
 wait a few cycles, with awready at 0, after a CTRL write, after a CLEAR of
 the otn counters, or after a cfg reset, while the value crosses to the otn
-side. bready and rready reach the bvalid and rvalid registers through one
+side. After a CTRL write or the end of a cfg reset, awready and wready rise
+within eight clk_cfg cycles of awvalid and wvalid. bready and rready reach the bvalid and rvalid registers through one
 gate, because AXI requires valid to fall in the cycle after the handshake;
 every other port of the interface has its register next to the pin.
 
@@ -473,7 +478,10 @@ acts reads 0 afterwards. CTRL.COL_ENABLE reaches the otn side as a held word
 with a synchronized toggle. After a reset of the otn domain alone, the otn
 side reloads the held word, and after a reset of the cfg domain alone the cfg
 side sends its reset values once, which sets COL_ENABLE to 0 on the otn side
-(section 3.3).
+(section 3.3). The otn side's detector of the toggle is not reset, so a
+transfer still in flight when the otn reset ends is taken after it, and the
+last value written holds. No frame can be offered in that interval, because
+an otn reset flushes the buffer (section 7).
 
 8.4 Interrupts
 --------------
