@@ -35,7 +35,7 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-synth views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-synth eco-equivalence views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -218,6 +218,11 @@ $(ECO_DEF): $(FLOW_BUILD)/eco.key $(FINAL_DEF)
 $(ECO_GDS): $(ECO_DEF)
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-gds
 
+# The ECO's final netlist against the patched RTL
+eco-equivalence: EQ_WORK = $(ECO_BUILD)/eqcheck
+eco-equivalence: $(ECO_DEF) $(ECO_BUILD)/synth/rxdf.v
+	$(call run_equivalence,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/synth,$(ECO_RTL))
+
 layout-image: $(FINAL_DEF)
 	mkdir -p doc/images
 	$(call run_picture_script,flow/routed_image.tcl,IMAGE_LEF="$(CELL_LEFS)" IMAGE_DEF=$(FINAL_DEF) \
@@ -225,23 +230,33 @@ layout-image: $(FINAL_DEF)
 	convert doc/images/rxdf_routed.png -resize 1000x -colors 64 doc/images/rxdf_routed.png
 
 # ----------------------------------------------------------------------------
+# Layout of the views and checks
+# ----------------------------------------------------------------------------
+# The views and the checks below read release 1.1's ECO layout, or release
+# 1.0's with LAYOUT=base. Both share the placement and the scan chains.
+LAYOUT         ?= eco
+LAYOUT_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/$(LAYOUT)
+LAYOUT_DEF     := $(LAYOUT_RESULTS)/6_final.def
+LAYOUT_DB      := $(LAYOUT_RESULTS)/6_final.odb
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each timing model is written in a session with its own corner alone, from
 # constraints without the port drivers, so that no arc carries a driver's
 # delay or the other corner's clock to output.
-VIEWS_DIR    := $(FLOW_BUILD)/views
+VIEWS_DIR    := $(FLOW_BUILD)/views/$(LAYOUT)
 VIEW_FILES   := rxdf.lef rxdf.v rxdf_slow.lib rxdf_fast.lib rxdf_slow.spef rxdf_fast.spef \
                 rxdf_slow_func.sdc rxdf_slow_shift.sdc rxdf_fast_func.sdc rxdf_fast_shift.sdc \
                 rxdf_scan_chains.tsv rxdf_offsets.sdc
-VIEW_RUN      = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(VIEWS_DIR) \
-                VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_CHAIN_MAP=$(ORFS_RESULTS)/scan_chains.tsv \
+VIEW_RUN      = $(ORFS_MAKE) FLOW_VARIANT=$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(VIEWS_DIR) \
+                VIEW_DB=$(LAYOUT_DB) VIEW_CHAIN_MAP=$(ORFS_RESULTS)/scan_chains.tsv \
                 VIEW_CONSTRAINTS=$(abspath constraints) VIEW_OFFSETS=$(abspath $(OFFSETS_SDC))
 
 views: $(VIEWS_DIR)/rxdf.gds
 
 # The GDS is copied last, so that it stands only beside a complete set.
-$(VIEWS_DIR)/rxdf.gds: $(FINAL_GDS) flow/views.tcl flow/scan_cells.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/rxdf.gds: $(LAYOUT_RESULTS)/6_final.gds flow/views.tcl flow/scan_cells.tcl $(wildcard constraints/*.sdc)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
 	for sdc in rxdf func shift; do grep -v "set_driving_cell" constraints/$$sdc.sdc > $(VIEWS_DIR)/constraints/$$sdc.sdc; done
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow_func VIEW_CORNER=slow VIEW_MODE=func CORNERS=slow
@@ -250,13 +265,13 @@ $(VIEWS_DIR)/rxdf.gds: $(FINAL_GDS) flow/views.tcl flow/scan_cells.tcl $(wildcar
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast_shift VIEW_CORNER=fast VIEW_MODE=shift CORNERS=fast
 	cp $(OFFSETS_SDC) $(VIEWS_DIR)/rxdf_offsets.sdc
 	cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
-	cp $(FINAL_GDS) $(VIEWS_DIR)/rxdf.gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/rxdf.gds
 	ls -l $(VIEWS_DIR)/rxdf.gds
 
 # The block's own timing at each corner is measured once from the final
 # database, then the LEF and the model of that corner are timed in a small
 # top against it. The bad case reads the FF model where the SS one belongs.
-VIEWS_CHECK    := $(FLOW_BUILD)/views_check
+VIEWS_CHECK    := $(FLOW_BUILD)/views_check/$(LAYOUT)
 VIEW_LIBS_slow  = $(SLOW_LIBS)
 VIEW_LIBS_fast  = $(FAST_LIBS)
 VIEW_DRIVERS_slow = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
@@ -265,7 +280,7 @@ VIEW_DRIVERS_fast = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_2201
 $(VIEWS_CHECK)/block_%.tsv: $(VIEWS_DIR)/rxdf.gds scripts/read_views.tcl constraints/func.sdc constraints/rxdf.sdc
 	mkdir -p $(VIEWS_CHECK)
 	$(call run_layout_script,scripts/read_views.tcl,VIEWS_SIDE=block VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_WORK=$(VIEWS_CHECK) VIEWS_LIBS="$(VIEW_LIBS_$*)" VIEWS_DESIGN=$(ORFS_RESULTS)/6_final.odb \
+	  VIEWS_WORK=$(VIEWS_CHECK) VIEWS_LIBS="$(VIEW_LIBS_$*)" VIEWS_DESIGN=$(LAYOUT_DB) \
 	  VIEWS_SDC=constraints/func.sdc) > $(VIEWS_CHECK)/block_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK)/block_$*.log; exit 1; }
 
 # $(1) corner, $(2) Liberty model
@@ -291,19 +306,27 @@ check-views-bad: $(VIEWS_CHECK)/block_slow.tsv
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The project's own checks run first, on the same build, since sign-off copies
-# the layout at its start but reads the netlists and the GDS later on. Every
-# check runs, and any failure fails the target.
+# The project's own checks run first, on each layout, since sign-off copies
+# the layout at its start but reads the netlists and the GDS later on. The
+# four-state check of release 1.1 runs on the patched sources. Every check
+# runs, and any failure fails the target. RECORD=--record renews the figures
+# of runs/signoff.csv; without it sign-off holds both releases to them.
 OWN_CHECKS := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
+RECORD     ?=
 
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(ECO_GDS) $(ECO_BUILD)/synth/rxdf.v
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  echo "==== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then echo "==== $$check: passed"; \
-	  else echo "==== $$check: failed"; status=1; fi; \
+	for layout in base eco; do \
+	  source=.; \
+	  if [ $$layout = eco ]; then source=$(ECO_SOURCE); fi; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "==== $$check ($$layout)"; \
+	    if $(MAKE) --no-print-directory $$check LAYOUT=$$layout XCHECK_SOURCE=$$source; then echo "==== $$check ($$layout): passed"; \
+	    else echo "==== $$check ($$layout): failed"; status=1; fi; \
+	  done; \
 	done; \
-	signoff run signoff/rxdf.toml --record --out build/signoff/full || status=1; \
+	signoff run signoff/rxdf.toml $(RECORD) --out build/signoff/full || status=1; \
+	signoff run signoff/rxdf_eco.toml $(RECORD) --out build/signoff/eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -346,15 +369,15 @@ CLOCK_CHECK = CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/rxdf.sdc PLATFORM_
 CENSUS_CHECK = CENSUS_LIBS="$(FAST_LIBS)" CENSUS_CORNER=FF CENSUS_SDC=constraints/rxdf.sdc \
                PLATFORM_DIR=$(PLATFORM_DIR) EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 CHAIN_MAP  := $(ORFS_RESULTS)/scan_chains.tsv
-SCAN_DIR   := $(FLOW_BUILD)/scan
+SCAN_DIR   := $(FLOW_BUILD)/scan_$(LAYOUT)
 
-check-clocks: $(FINAL_DEF)
-	$(call run_layout_script,scripts/clock_report.tcl,$(CLOCK_CHECK) CLOCK_DESIGN=$(ORFS_RESULTS)/6_final.odb \
-	  CLOCK_OFFSETS=$(OFFSETS_SDC) CLOCK_TABLE=$(FLOW_BUILD)/clock_table.txt)
+check-clocks: $(LAYOUT_DEF)
+	$(call run_layout_script,scripts/clock_report.tcl,$(CLOCK_CHECK) CLOCK_DESIGN=$(LAYOUT_DB) \
+	  CLOCK_OFFSETS=$(OFFSETS_SDC) CLOCK_TABLE=$(FLOW_BUILD)/clock_table_$(LAYOUT).txt)
 
 # The case plans an offset that the tree does not give; the check must fail on it.
-check-clocks-bad: $(FINAL_DEF)
-	@if $(call run_layout_script,scripts/clock_report.tcl,$(CLOCK_CHECK) CLOCK_DESIGN=$(ORFS_RESULTS)/6_final.odb \
+check-clocks-bad: $(LAYOUT_DEF)
+	@if $(call run_layout_script,scripts/clock_report.tcl,$(CLOCK_CHECK) CLOCK_DESIGN=$(LAYOUT_DB) \
 	  CLOCK_OFFSETS=tests/cases/clocks_bad/offsets.sdc CLOCK_TABLE=$(FLOW_BUILD)/clock_table_bad.txt); then \
 	  echo "clock_report passed an offset that misses its plan"; exit 1; \
 	else echo "clock_report failed on the bad case, as it must"; fi
@@ -364,7 +387,7 @@ check-clocks-bad: $(FINAL_DEF)
 # $(1) corner, $(2) Liberty files
 define cfg_window
 	$(call run_layout_script,scripts/cfg_window.tcl,CFG_CORNER=$(1) CFG_LIBS="$(2)" \
-	  CFG_DESIGN=$(ORFS_RESULTS)/6_final.odb CFG_SPEF=$(VIEWS_DIR)/rxdf_$(1).spef CFG_SDC=constraints/func.sdc \
+	  CFG_DESIGN=$(LAYOUT_DB) CFG_SPEF=$(VIEWS_DIR)/rxdf_$(1).spef CFG_SDC=constraints/func.sdc \
 	  CFG_TABLE=$(FLOW_BUILD)/cfg_window_$(1).txt) > $(FLOW_BUILD)/cfg_window_$(1).log 2>&1
 endef
 
@@ -376,13 +399,13 @@ cfg-window: $(VIEWS_DIR)/rxdf.gds scripts/cfg_window.tcl
 	  grep -E "^(Error|\[ERROR)" $(FLOW_BUILD)/cfg_window_$$corner.log; done; \
 	exit $$status
 
-check-holdfix: $(FINAL_DEF)
-	$(call run_layout_script,scripts/holdfix_area.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb)
+check-holdfix: $(LAYOUT_DEF)
+	$(call run_layout_script,scripts/holdfix_area.tcl,LAYOUT_DESIGN=$(LAYOUT_DB))
 
 # Cells by origin, and hold buffers by the endpoint class they serve at FF
-census: $(FINAL_DEF)
-	$(call run_layout_script,scripts/layout_census.tcl,$(CENSUS_CHECK) LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb \
-	  CENSUS_NETLIST=$(SYNTH_DIR)/rxdf.v CENSUS_TABLE=$(FLOW_BUILD)/census.txt)
+census: $(LAYOUT_DEF)
+	$(call run_layout_script,scripts/layout_census.tcl,$(CENSUS_CHECK) LAYOUT_DESIGN=$(LAYOUT_DB) \
+	  CENSUS_NETLIST=$(SYNTH_DIR)/rxdf.v CENSUS_TABLE=$(FLOW_BUILD)/census_$(LAYOUT).txt)
 
 # One case has a hold buffer that feeds nothing and a cell of no known
 # origin, the other no hold buffer. The census must fail on both.
@@ -393,8 +416,8 @@ census-bad:
 	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "layout_census passed $$case"; exit 1; fi; \
 	  echo "layout_census failed on $$case, as it must"; done
 
-check-vt: $(FINAL_DEF)
-	$(call run_layout_script,scripts/vt_share.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/6_final.odb)
+check-vt: $(LAYOUT_DEF)
+	$(call run_layout_script,scripts/vt_share.tcl,LAYOUT_DESIGN=$(LAYOUT_DB))
 
 # One small layout of mostly SLVT cells and hold buffers fails both checks.
 check-cells-bad:
@@ -403,18 +426,18 @@ check-cells-bad:
 	    LAYOUT_LEF="$(CELL_LEFS)"); then echo "$$script passed the bad case"; exit 1; \
 	  else echo "$$script failed on the bad case, as it must"; fi; done
 
-check-scan: $(FINAL_DEF)
+check-scan: $(LAYOUT_DEF)
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(PYTHON_EXE) scripts/scan_bench.py $(CHAIN_MAP) $(PLATFORM_DIR)/verilog/stdcell $(SCAN_DIR)
 	$(call run_simulation,$(SCAN_DIR),rxdf_scan_tb,$(SCAN_DIR)/cells.v $(wildcard rtl/macros/*.sv) \
-	  $(ORFS_RESULTS)/6_final.v $(SCAN_DIR)/rxdf_scan_tb.sv)
+	  $(LAYOUT_RESULTS)/6_final.v $(SCAN_DIR)/rxdf_scan_tb.sv)
 
 # The case's chain map has one chain a flop short; the check must fail on it.
-check-scan-bad: $(FINAL_DEF)
+check-scan-bad: $(LAYOUT_DEF)
 	rm -rf $(SCAN_DIR)-bad && mkdir -p $(SCAN_DIR)-bad
 	$(PYTHON_EXE) scripts/scan_bench.py tests/cases/scan_bad/scan_chains.tsv $(PLATFORM_DIR)/verilog/stdcell $(SCAN_DIR)-bad
 	@if $(call run_simulation,$(SCAN_DIR)-bad,rxdf_scan_tb,$(SCAN_DIR)-bad/cells.v $(wildcard rtl/macros/*.sv) \
-	  $(ORFS_RESULTS)/6_final.v $(SCAN_DIR)-bad/rxdf_scan_tb.sv); then \
+	  $(LAYOUT_RESULTS)/6_final.v $(SCAN_DIR)-bad/rxdf_scan_tb.sv); then \
 	  echo "the scan shift passed a wrong chain map"; exit 1; \
 	else echo "the scan shift failed on the bad case, as it must"; fi
 

@@ -26,6 +26,10 @@ step() {
 function_checks=lock,design,bench,mutants,coverage
 step function signoff run signoff/rxdf.toml --only "$function_checks" --out build/signoff/ci-function
 
+# Release 1.1: the patched sources against the same limits
+step eco-source make eco-source
+step eco-function signoff run signoff/rxdf_eco.toml --only lock,design,bench --out build/signoff/ci-eco
+
 # Flow through global placement, then its netlist against the RTL
 step flow make ci-flow
 step equivalence make equivalence
