@@ -35,7 +35,7 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-synth eco-equivalence views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-netlist views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -176,7 +176,6 @@ $(FINAL_GDS): $(FINAL_DEF)
 ECO_BUILD   := $(abspath build/eco)
 ECO_SOURCE  := build/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/eco
 ECO_DEF     := $(ECO_RESULTS)/6_final.def
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
@@ -184,11 +183,8 @@ ECO_GDS     := $(ECO_RESULTS)/6_final.gds
 $(ECO_BUILD)/source.key: FORCE
 	@$(call update_key,$@,design.json $(RTL_SOURCES) $(wildcard rtl/macros/*) $(wildcard tb/*) $(ECO_PATCHES))
 
-$(ECO_BUILD)/synth.key: $(ECO_BUILD)/source.key FORCE
-	@$(call update_key,$@,$< $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
-
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
-	@$(call update_key,$@,$< flow/eco.tcl)
+	@$(call update_key,$@,$< flow/eco.tcl flow/eco_change.tcl flow/eco_netlist.tcl)
 
 eco-source: $(ECO_BUILD)/design.json
 
@@ -198,12 +194,18 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/source.key
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $@
 
-eco-synth: $(ECO_BUILD)/synth/rxdf.v
+# Sign-off compares the layout with the netlist after the same change, since
+# the change stores a register inverted, which synthesis would not.
+ECO_NETLIST := $(ECO_BUILD)/synth/rxdf.v
 
-$(ECO_BUILD)/synth/rxdf.v: $(ECO_BUILD)/synth.key $(ECO_BUILD)/design.json
-	rm -rf $(ECO_BUILD)/synth
-	$(call run_synthesis,$(ECO_BUILD)/synth,$(FLOW_SDC),$(ECO_RTL))
-	cat $(ECO_BUILD)/synth/results.rpt
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(FLOW_BUILD)/eco.key $(SYNTH_DIR)/rxdf.v
+	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
+	$(call run_layout_script,flow/eco_netlist.tcl,ECO_LEFS="$(CELL_LEFS)" ECO_LIBS="$(SLOW_LIBS)" \
+	  ECO_NETLIST_IN=$(SYNTH_DIR)/rxdf.v ECO_NETLIST_OUT=$@) > $(ECO_BUILD)/synth/eco_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/synth/eco_netlist.log; exit 1; }
+	grep "^ECO" $(ECO_BUILD)/synth/eco_netlist.log
 
 eco: $(ECO_GDS)
 
@@ -217,11 +219,6 @@ $(ECO_DEF): $(FLOW_BUILD)/eco.key $(FINAL_DEF)
 
 $(ECO_GDS): $(ECO_DEF)
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-gds
-
-# The ECO's final netlist against the patched RTL
-eco-equivalence: EQ_WORK = $(ECO_BUILD)/eqcheck
-eco-equivalence: $(ECO_DEF) $(ECO_BUILD)/synth/rxdf.v
-	$(call run_equivalence,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/synth,$(ECO_RTL))
 
 layout-image: $(FINAL_DEF)
 	mkdir -p doc/images
@@ -314,7 +311,7 @@ check-views-bad: $(VIEWS_CHECK)/block_slow.tsv
 OWN_CHECKS := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
 RECORD     ?=
 
-signoff: $(FINAL_GDS) $(ECO_GDS) $(ECO_BUILD)/synth/rxdf.v
+signoff: $(FINAL_GDS) $(ECO_GDS) $(ECO_NETLIST) $(ECO_BUILD)/design.json
 	@status=0; \
 	for layout in base eco; do \
 	  source=.; \

@@ -103,10 +103,14 @@ includes the same locked limits and differs from signoff/rxdf.toml in these
 points:
 
 - design: the patched RTL and bench of build/eco/source.
-- files.synth: the patched RTL synthesized as for release 1.0. Sign-off's
-  equivalence check compares the ECO's final netlist with it, its RTL check
-  compares that netlist with the patched RTL, and its netlist simulation runs
-  the patched bench on both netlists.
+- files.synth: release 1.0's synthesized netlist after the same change,
+  made by the same script (``make eco-netlist``). Sign-off's equivalence
+  check pairs registers of equal polarity, and the change stores ctrl_q[1]
+  inverted, as a retiming would, so a fresh synthesis of the patched RTL
+  cannot serve; tried with it, equivalence failed on ctrl_q[1] and its two
+  readers. Sign-off's RTL check compares the ECO's final netlist with the
+  patched RTL, and its netlist simulation runs the patched bench on both
+  netlists.
 - files.def and files.gds: the ECO layout.
 - [frozen]: start is the final DEF of release 1.0, and ports, pins, pin
   order, outline, clock tree, placement and base layers are kept. The logic

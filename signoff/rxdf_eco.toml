@@ -9,8 +9,10 @@ design  = "build/eco/design.json"
 [vars]
 flow = "build/flow"
 
-# The patched RTL, synthesized as for release 1.0, is the netlist that the
-# bench and equivalence compare the ECO layout against.
+# The change stores COL_ENABLE inverted, which moves an inverter through a
+# register, so the netlist that the layout is compared with is release 1.0's
+# synthesized netlist after the same change. The RTL check compares the
+# layout with the patched RTL.
 [files]
 synth = "build/eco/synth/rxdf.v"
 def   = "$flow/orfs/results/asap7/rxdf/eco/6_final.def"
