@@ -168,7 +168,7 @@ To do so, the top treats the block's clk_dsp pin as a sink with an insertion
 delay equal to the all-register mean of section 2.2 (202.8 ps at SS and
 131.1 ps at FF, run release-1.0), so the pin is reached that much earlier
 than the decoder's registers. Any skew left between the two counts against
-the budgets of section 2.6 in both directions. The framer is balanced in the
+the budgets of section 2.7 in both directions. The framer is balanced in the
 same way on clk_otn, and the control fabric on clk_cfg.
 
 2.4 clk_cfg against clk_dsp
@@ -233,7 +233,30 @@ interface and behaviour*, section 3.2. The framer is expected to share the
 otn reset, because a column frame in progress ends without col_eof when
 rst_otn_n is asserted.
 
-2.6 Port timing
+2.6 Bring-up order
+------------------
+
+From release 1.1 on, CTRL.COL_ENABLE resets to 0, so the block offers the
+framer no frame until software enables the column port. The slice is
+brought up in this order:
+
+1. Start clk_dsp, clk_cfg and clk_otn, and hold all three reset pins low for
+   at least four cycles of each clock.
+2. Release the resets, in any order.
+3. Configure the framer and the rest of the slice. RX_ENABLE is 1 from
+   reset, so frames from the decoder are accepted and held in the buffer
+   meanwhile. Once the buffer is full the input stalls (s_axis_tready at 0)
+   until the framer takes the first frame.
+4. Write CTRL = 0x3 (RX_ENABLE and COL_ENABLE). col_avail rises within 40
+   clk_cfg cycles once two groups of a frame are held.
+5. Let the framer request frames.
+
+After a reset of clk_cfg's domain alone, COL_ENABLE is 0 again and step 4
+must be repeated. A frame in delivery is completed, and the next one waits.
+An otn reset alone keeps the value last written. Release 1.0 reset
+COL_ENABLE to 1 and offered the first frame without step 4.
+
+2.7 Port timing
 ---------------
 
 The port budgets are listed below. Each is the input and output delay
@@ -339,7 +362,7 @@ With test_mode at 1 the internal resets of all three domains are held
 released. With scan_en at 1 the scan flops take their scan inputs and the
 clock gates are enabled. Both inputs must be held at 0 in functional
 operation. Shift is timed at 100 MHz, with all three clocks at 10 ns, and the
-scan ports have the 4 ns budget of section 2.6 against the clock of their
+scan ports have the 4 ns budget of section 2.7 against the clock of their
 chain. In run release-1.0 the worst shift-mode paths had +721.3 ps of setup
 at SS, on the bound of the configuration word from clk_cfg to clk_otn, and
 +9.7 ps of hold at FF.
