@@ -35,7 +35,7 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-netlist views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-netlist eco-netlist-bad views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -206,6 +206,13 @@ $(ECO_NETLIST): $(FLOW_BUILD)/eco.key $(SYNTH_DIR)/rxdf.v
 	  ECO_NETLIST_IN=$(SYNTH_DIR)/rxdf.v ECO_NETLIST_OUT=$@) > $(ECO_BUILD)/synth/eco_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/synth/eco_netlist.log; exit 1; }
 	grep "^ECO" $(ECO_BUILD)/synth/eco_netlist.log
+
+# The change applied a second time must stop, since its objects are gone
+eco-netlist-bad: $(ECO_NETLIST)
+	@if $(call run_layout_script,flow/eco_netlist.tcl,ECO_LEFS="$(CELL_LEFS)" ECO_LIBS="$(SLOW_LIBS)" \
+	  ECO_NETLIST_IN=$(ECO_NETLIST) ECO_NETLIST_OUT=$(ECO_BUILD)/synth/rxdf_twice.v) > $(ECO_BUILD)/synth/eco_twice.log 2>&1; then \
+	  echo "the change was applied twice"; exit 1; \
+	else grep "^ECO-STOP" $(ECO_BUILD)/synth/eco_twice.log; echo "the change stopped on a changed netlist, as it must"; fi
 
 eco: $(ECO_GDS)
 

@@ -146,7 +146,9 @@ releases. The otn side acts on a held copy of COL_ENABLE, which it loads on
 each transfer from the cfg side (section 8.3) and when its own reset ends.
 While COL_ENABLE is 0 on the otn side, col_avail stays 0, frames keep arriving
 and are held in the buffer, and the input stalls only when the buffer is
-full, as it does when the framer stops requesting (section 4.2). Once
+full, as it does when the framer stops requesting (section 4.2). The column
+side still takes the first two groups of the oldest frame out of the buffer,
+so those words count as read in the headroom rule of section 4.2. Once
 COL_ENABLE is 1 on the otn side, the oldest held frame is offered.
 
 The table below gives the effect of each reset on COL_ENABLE.
