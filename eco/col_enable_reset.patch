@@ -22,3 +22,575 @@
        irq_enable_q <= '0;
      end else begin
        if (write_ctrl) begin
+diff --git a/tb/rxdf_model.sv b/tb/rxdf_model.sv
+index 357f667..e47bdca 100644
+--- a/tb/rxdf_model.sv
++++ b/tb/rxdf_model.sv
+@@ -38,7 +38,11 @@ package rxdf_model;
+   localparam logic [11:0] REG_REQ_IGNORED      = 12'h048;
+ 
+   localparam logic [31:0] ID_VALUE   = 32'h5258_4446;
+-  localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
++  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
++
++  // CTRL bits
++  localparam int CTRL_RX_ENABLE  = 0;
++  localparam int CTRL_COL_ENABLE = 1;
+ 
+   localparam logic [1:0] RESP_OKAY   = 2'b00;
+   localparam logic [1:0] RESP_SLVERR = 2'b10;
+@@ -360,6 +364,7 @@ package rxdf_model;
+     longint words_discarded;
+     longint frames_dropped_min;
+     longint frames_dropped_max;
++    longint frames_dropped_read;   // FRAMES_DROPPED as last read, for its interrupt bit
+     longint frames_out;
+     longint frames_zeroed;
+     longint req_ignored;
+@@ -384,6 +389,7 @@ package rxdf_model;
+       words_discarded = 0;
+       frames_dropped_min = 0;
+       frames_dropped_max = 0;
++      frames_dropped_read = 0;
+       words_discarded_unknown = 0;
+     endfunction
+ 
+diff --git a/tb/rxdf_tb.sv b/tb/rxdf_tb.sv
+index 6826926..92afc18 100644
+--- a/tb/rxdf_tb.sv
++++ b/tb/rxdf_tb.sv
+@@ -68,6 +68,7 @@ module rxdf_tb;
+   longint        dsp_cycle = 0;
+   longint        otn_cycle = 0;
+   longint        cfg_cycle = 0;
++  realtime       cfg_edge_time = 0;
+   bit            dsp_pin_low = 1'b1;
+   bit            otn_pin_low = 1'b1;
+   bit            cfg_pin_low = 1'b1;
+@@ -89,6 +90,7 @@ module rxdf_tb;
+       if (dsp_rise_edges < 100) dsp_rise_edges++;
+       if (clk_cfg) begin
+         cfg_cycle++;
++        cfg_edge_time = $realtime;
+         if (cfg_fall_edges < 100) cfg_fall_edges++;
+         if (cfg_rise_edges < 100) cfg_rise_edges++;
+       end
+@@ -161,10 +163,12 @@ module rxdf_tb;
+   longint        stall_pass_cycles = 0;
+   longint        stall_headroom_cycles = 0;
+   longint        level_estimate_max = 0;
++  bit            stall_exact_level = 1'b0;
++  longint        first_headroom_level = -1;
+ 
+   // Column side
+   typedef enum {COL_IDLE, COL_WAIT_SOF, COL_FRAME} col_state_t;
+-  typedef enum {FRAMER_OFF, FRAMER_EAGER, FRAMER_LATE, FRAMER_MANUAL} framer_mode_t;
++  typedef enum {FRAMER_OFF, FRAMER_EAGER, FRAMER_LATE, FRAMER_MANUAL, FRAMER_ON_FALL} framer_mode_t;
+   col_state_t    col_state = COL_IDLE;
+   rxdf_frame     col_frame;
+   int            col_index = 0;
+@@ -181,8 +185,13 @@ module rxdf_tb;
+   bit            framer_request = 1'b0;
+   bit            manual_request = 1'b0;
+   bit            request_after_otn_reset = 1'b0;
+-  bit            col_enable_model = 1'b1;
+-  realtime       col_enable_time = 0;
++  bit            avail_last = 1'b0;
++  longint        fall_request_cycle = -1;
++  realtime       fall_request_time = 0;
++
++  // COL_ENABLE is 0 from the first reset on, with no time to settle
++  bit            col_enable_model = CTRL_RESET[CTRL_COL_ENABLE];
++  realtime       col_enable_time = -1.0e6;
+   int            frames_dropped_seen = 0;
+   int            frames_delivered = 0;
+   int            requests_accepted = 0;
+@@ -343,9 +352,11 @@ module rxdf_tb;
+   // --------------------------------------------------------------------------
+   // Stream monitor
+   // --------------------------------------------------------------------------
++  // While the column side reads nothing, the words written cannot exceed the
++  // information words taken in, so the estimate gets no allowance for reads.
+   always @(negedge clk_dsp) begin
+     longint level;
+-    level = info_words_in - column_words_out + 16;
++    level = info_words_in - column_words_out + (stall_exact_level ? 0 : 16);
+     if (checks_on) begin
+       if (dsp_held() && s_axis_tready !== 1'b0)
+         fail("s_axis_tready is not 0 while the dsp domain is in reset");
+@@ -358,6 +369,7 @@ module rxdf_tb;
+           stall_pass_cycles++;
+         end else if (level >= BUFFER_WORDS - HEADROOM) begin
+           stall_headroom_cycles++;
++          if (first_headroom_level < 0) first_headroom_level = level;
+         end else begin
+           stall_cycles++;
+           if (stall_cycles <= 5)
+@@ -498,6 +510,7 @@ module rxdf_tb;
+         col_accept_prev = 1'b0;
+         avail_cycles = 0;
+         framer_request = 1'b0;
++        avail_last = 1'b0;
+       end else begin
+         if ($isunknown({col_valid, col_sof, col_eof, col_avail}))
+           fail("a column control output is unknown");
+@@ -571,6 +584,7 @@ module rxdf_tb;
+           FRAMER_LATE:  framer_request = avail_cycles > framer_delay && !accept;
+           default:      framer_request = 1'b0;
+         endcase
++        avail_last = col_avail === 1'b1;
+       end
+     end
+   end
+@@ -582,6 +596,16 @@ module rxdf_tb;
+       request_after_otn_reset = 1'b0;
+     end else if (otn_held()) begin
+       col_req <= 1'b0;
++    end else if (framer_mode == FRAMER_ON_FALL) begin
++      // One request in the first cycle in which col_avail reads 0 again
++      if (avail_last && col_avail !== 1'b1) begin
++        col_req <= 1'b1;
++        fall_request_cycle = otn_cycle;
++        fall_request_time = $realtime;
++        framer_mode = FRAMER_OFF;
++      end else begin
++        col_req <= 1'b0;
++      end
+     end else begin
+       col_req <= (framer_mode == FRAMER_MANUAL) ? manual_request : framer_request;
+     end
+@@ -590,7 +614,7 @@ module rxdf_tb;
+   // --------------------------------------------------------------------------
+   // AXI4-Lite master
+   // --------------------------------------------------------------------------
+-  logic [1:0]    ctrl_model = 2'b11;
++  logic [1:0]    ctrl_model = CTRL_RESET[1:0];
+   logic [6:0]    irq_enable_model = '0;
+   longint        write_accept_cycle = -1;
+   longint        read_accept_cycle = -1;
+@@ -608,10 +632,14 @@ module rxdf_tb;
+     #(DRIVE_DELAY);
+   endtask
+ 
++  // With from_now set, the write is offered in the clk_cfg cycle that starts
++  // at the current time, if one does, and else in the next.
+   task automatic axil_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                             output logic [1:0] response,
+-                            input int address_delay = 0, input int data_delay = 0, input int response_delay = 0);
+-    cfg_edge();
++                            input int address_delay = 0, input int data_delay = 0, input int response_delay = 0,
++                            input bit from_now = 1'b0);
++    if (from_now && cfg_edge_time == $realtime) #(DRIVE_DELAY);
++    else cfg_edge();
+     fork
+       begin
+         repeat (address_delay) cfg_edge();
+@@ -658,19 +686,20 @@ module rxdf_tb;
+ 
+   // COL_ENABLE is taken as set from the start of a write that sets it, and
+   // as cleared from the end of one that clears it.
+-  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
++  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
++                                input bit from_now = 1'b0);
+     logic [1:0] response;
+     logic [1:0] ctrl;
+     ctrl = ctrl_model;
+     if (address[11:2] == REG_CTRL[11:2] && strobe[0]) ctrl = data[1:0];
+-    if (ctrl[1] && !col_enable_model) begin
++    if (ctrl[CTRL_COL_ENABLE] && !col_enable_model) begin
+       col_enable_model = 1'b1;
+       col_enable_time = $realtime;
+     end
+-    axil_write(address, data, strobe, response);
++    axil_write(address, data, strobe, response, 0, 0, 0, from_now);
+     if (response !== (reg_in_map(address) ? RESP_OKAY : RESP_SLVERR))
+       fail($sformatf("write to 0x%03h answered %b", address, response));
+-    if (!ctrl[1] && col_enable_model) begin
++    if (!ctrl[CTRL_COL_ENABLE] && col_enable_model) begin
+       col_enable_model = 1'b0;
+       col_enable_time = $realtime;
+     end
+@@ -678,6 +707,13 @@ module rxdf_tb;
+     if (address[11:2] == REG_IRQ_ENABLE[11:2] && strobe[0]) irq_enable_model = data[6:0];
+   endtask
+ 
++  task automatic enable_column_port(bit from_now = 1'b0);
++    logic [31:0] value = '0;
++    value[CTRL_RX_ENABLE] = 1'b1;
++    value[CTRL_COL_ENABLE] = 1'b1;
++    write_register(REG_CTRL, value, 4'hF, from_now);
++  endtask
++
+   task automatic read_register(logic [11:0] address, output logic [31:0] data);
+     logic [1:0] response;
+     axil_read(address, data, response);
+@@ -769,22 +805,28 @@ module rxdf_tb;
+     expected.irq_unknown |= IRQ_OTN_MASK;
+   endtask
+ 
++  longint        cfg_reset_end_cycle = 0;
++  realtime       cfg_reset_end_time = 0;
++
+   task automatic pulse_cfg_reset(int hold_cycles);
+     @(negedge clk_cfg);
+     rst_cfg_n = 1'b0;
+     cfg_pin_low = 1'b1;
+     cfg_fall_edges = 0;
+-    if (!col_enable_model) begin
+-      col_enable_model = 1'b1;
+-      col_enable_time = $realtime;
+-    end
+     repeat (hold_cycles) @(negedge clk_cfg);
+     rst_cfg_n = 1'b1;
+     cfg_pin_low = 1'b0;
+     cfg_rise_edges = 0;
+     do @(posedge clk_cfg); while (cfg_rise_edges < 3);
+-    ctrl_model = 2'b11;
++    cfg_reset_end_cycle = otn_cycle;
++    cfg_reset_end_time = $realtime;
++    ctrl_model = CTRL_RESET[1:0];
+     irq_enable_model = '0;
++    // The otn side keeps its copy until the reset value arrives
++    if (col_enable_model != CTRL_RESET[CTRL_COL_ENABLE]) begin
++      col_enable_model = CTRL_RESET[CTRL_COL_ENABLE];
++      col_enable_time = $realtime;
++    end
+     expected.irq_status &= ~IRQ_OTN_MASK;
+     expected.irq_unknown |= IRQ_OTN_MASK;
+   endtask
+@@ -898,7 +940,8 @@ module rxdf_tb;
+     if (value < expected.frames_dropped_min || value > expected.frames_dropped_max)
+       fail($sformatf("%s FRAMES_DROPPED reads %0d, expected %0d to %0d", where, value,
+                      expected.frames_dropped_min, expected.frames_dropped_max));
+-    if (value > 0) expected.set_irq(IRQ_FRAME_DROPPED);
++    if (value > expected.frames_dropped_read) expected.set_irq(IRQ_FRAME_DROPPED);
++    expected.frames_dropped_read = value;
+     if (last_desc_known) begin
+       expect_register(REG_LAST_DESC0, expected.last_desc0, {where, " LAST_DESC0"});
+       expect_register(REG_LAST_DESC1, expected.last_desc1, {where, " LAST_DESC1"});
+@@ -1028,6 +1071,8 @@ module rxdf_tb;
+   // --------------------------------------------------------------------------
+   task automatic test_reset_dsp();
+     rxdf_frame cut;
++    int requests_before;
++    realtime limit;
+     framer_mode = FRAMER_EAGER;
+     for (int i = 0; i < 4; i++) void'(queue_frame(500, 20, 20, 4));
+ 
+@@ -1050,6 +1095,26 @@ module rxdf_tb;
+     wait_delivered();
+     retire_dropped();
+     check_counters("reset_dsp frame boundary");
++
++    // CTRL written in the first clk_cfg cycle after a dsp reset mid-frame.
++    // The framer waits, so an offer made before the write reaches the otn
++    // side is withdrawn and kept.
++    for (int i = 0; i < 3; i++) void'(queue_frame(rng.range(1000, 3000), rng.range(0, 8), rng.range(0, 8), rng.range(2, 4)));
++    while (!(driver_frame != null && driver_frame.kind == ITEM_FRAME && driver_frame.number >= 0
++             && driver_word > 100 && item_queue.size() == 2)) @(posedge clk_dsp);
++    framer_mode = FRAMER_OFF;
++    pulse_dsp_reset(4);
++    write_register(REG_CTRL, 32'h0000_0001, 4'hF, 1'b1);
++    limit = $realtime + ctrl_settle_ns;
++    while ($realtime < limit) @(posedge clk_otn);
++    expect_no_avail(1200, "COL_ENABLE written 0 in the first cycle after a dsp reset");
++    framer_mode = FRAMER_EAGER;
++    requests_before = requests_accepted;
++    enable_column_port();
++    expect_avail("COL_ENABLE written 1 after a dsp reset", requests_before);
++    wait_delivered();
++    retire_dropped();
++    check_counters("reset_dsp and COL_ENABLE");
+   endtask
+ 
+   // --------------------------------------------------------------------------
+@@ -1109,6 +1174,35 @@ module rxdf_tb;
+     while (col_avail !== 1'b1) @(posedge clk_otn);
+     repeat (20) @(posedge clk_otn);
+     reset_otn_checked(5);
++
++    // CTRL written in the first clk_cfg cycle after an otn reset, against the
++    // value that the reset reloads, both ways
++    write_ctrl_after_otn_reset(1'b1, 1'b0);
++    write_ctrl_after_otn_reset(1'b0, 1'b1);
++    check_counters("reset_otn and COL_ENABLE");
++    settle_irq_bits();
++  endtask
++
++  task automatic write_ctrl_after_otn_reset(bit enable_before, bit enable_after);
++    int requests_before;
++    realtime limit;
++    string where = $sformatf("COL_ENABLE written %0d in the first cycle after an otn reset", enable_after);
++    framer_mode = FRAMER_EAGER;
++    if (enable_before) enable_column_port();
++    else write_register(REG_CTRL, 32'h0000_0001);
++    pulse_otn_reset(5, 1'b0);
++    if (enable_after) enable_column_port(1'b1);
++    else write_register(REG_CTRL, 32'h0000_0001, 4'hF, 1'b1);
++    limit = $realtime + ctrl_settle_ns;
++    while ($realtime < limit || $realtime < otn_keep_after) @(posedge clk_dsp);
++    requests_before = requests_accepted;
++    for (int i = 0; i < 2; i++) void'(queue_frame(rng.range(1000, 3000), rng.range(0, 8), rng.range(0, 8), 2));
++    if (!enable_after) begin
++      expect_no_avail(1200, where);
++      enable_column_port();
++    end
++    expect_avail(where, requests_before);
++    wait_delivered();
+   endtask
+ 
+   // --------------------------------------------------------------------------
+@@ -1292,9 +1386,12 @@ module rxdf_tb;
+       end
+     join
+     irq_enable_model = 7'h55;
+-    expect_avail("after the cfg reset", requests_before);
++    expect_no_avail(1200, "cfg reset with COL_ENABLE at 0");
+     expect_register(REG_IRQ_ENABLE, 32'h0000_0055, "IRQ_ENABLE after the cfg reset");
+     expect_register(REG_CTRL, CTRL_RESET, "CTRL after the cfg reset");
++    requests_before = requests_accepted;
++    enable_column_port();
++    expect_avail("COL_ENABLE written 1 after the cfg reset", requests_before);
+     wait_delivered();
+     retire_dropped();
+     expected.frames_dropped_min = 2;
+@@ -1302,6 +1399,142 @@ module rxdf_tb;
+     expected.words_discarded_unknown = 1'b1;
+     expected.irq_unknown |= 7'(1 << IRQ_WORDS_DISCARDED) | 7'(1 << IRQ_FRAME_DROPPED);
+     check_counters("reset_cfg");
++
++    reset_cfg_column_enable();
++    reset_all_cfg_last();
++  endtask
++
++  task automatic wait_offered(string where);
++    realtime limit = $realtime + ctrl_settle_ns + 2000.0 * otn_period;
++    while (!(col_avail === 1'b1 && col_state == COL_IDLE) && $realtime < limit) @(posedge clk_otn);
++    if (col_avail !== 1'b1) fail($sformatf("%s: no frame was offered", where));
++  endtask
++
++  // A cfg reset alone clears COL_ENABLE on the otn side. The frame in
++  // delivery, and one requested while col_avail is still 1, are completed;
++  // an offered frame is withdrawn and kept for the next offer.
++  task automatic reset_cfg_column_enable();
++    rxdf_frame cut;
++    rxdf_frame offered;
++    int requests_before;
++    int fall_offset;
++    int accepted[$];
++    int ignored[$];
++    realtime limit;
++    settle_irq_bits();
++    framer_mode = FRAMER_EAGER;
++    for (int i = 0; i < 10; i++) void'(queue_frame(900, 20, 20, 2));
++
++    // Frame in delivery
++    wait_column_frame_started(300);
++    cut = col_frame;
++    pulse_cfg_reset(4);
++    expect_register(REG_CTRL, CTRL_RESET, "CTRL after a cfg reset during a frame");
++    while (last_completed != cut && $realtime < cfg_reset_end_time + 2000.0 * otn_period) @(posedge clk_otn);
++    if (last_completed != cut || last_completed_zeroed)
++      fail("the frame in delivery at a cfg reset was not completed");
++    expect_no_avail(600, "cfg reset during a frame");
++
++    // Offered frame withdrawn, with a request in the first cycle without col_avail
++    framer_mode = FRAMER_OFF;
++    enable_column_port();
++    wait_offered("COL_ENABLE written 1 after a cfg reset");
++    offered = next_certain_frame();
++    repeat (20) @(posedge clk_otn);
++    fall_request_cycle = -1;
++    framer_mode = FRAMER_ON_FALL;
++    pulse_cfg_reset(4);
++    limit = $realtime + ctrl_settle_ns + 20.0 * otn_period;
++    while (fall_request_cycle < 0 && $realtime < limit) @(posedge clk_otn);
++    framer_mode = FRAMER_OFF;
++    fall_offset = int'(fall_request_cycle - cfg_reset_end_cycle);
++    if (fall_request_cycle < 0) begin
++      fail("col_avail did not fall after a cfg reset with a frame offered");
++      fall_offset = 10;
++    end else begin
++      $display("NOTE col_avail fell %0.1f ns after the cfg reset ended, in otn cycle %0d", fall_request_time - cfg_reset_end_time, fall_offset);
++      if (fall_request_time - cfg_reset_end_time > 40.0 * 2.0 * dsp_period + 2.0 * otn_period)
++        fail("col_avail fell later than 40 clk_cfg cycles and one clk_otn cycle after a cfg reset");
++    end
++    expect_register(REG_CTRL, CTRL_RESET, "CTRL after a cfg reset with a frame offered");
++    expect_no_avail(300, "cfg reset with a frame offered");
++    framer_mode = FRAMER_EAGER;
++    requests_before = requests_accepted;
++    enable_column_port();
++    expect_avail("the withdrawn frame offered again", requests_before);
++    while (col_state == COL_WAIT_SOF) @(posedge clk_otn);
++    if (col_frame != offered && last_completed != offered)
++      fail("the frame offered again is not the one withdrawn by the cfg reset");
++    while (col_state != COL_IDLE) @(posedge clk_otn);
++
++    // Requests swept across the cycle in which the offer is withdrawn
++    framer_mode = FRAMER_MANUAL;
++    manual_request = 1'b0;
++    for (int offset = fall_offset - 3; offset <= fall_offset + 3; offset++) begin
++      if (offset < 1) continue;
++      if (!col_enable_model) enable_column_port();
++      wait_offered("COL_ENABLE at 1 in the request sweep");
++      requests_before = requests_accepted;
++      pulse_cfg_reset(4);
++      repeat (offset - 1) @(posedge clk_otn);
++      manual_pulse(1);
++      repeat (3) @(posedge clk_otn);
++      if (requests_accepted != requests_before) accepted.push_back(offset);
++      else ignored.push_back(offset);
++      while (col_state != COL_IDLE) @(posedge clk_otn);
++    end
++    $display("NOTE request sweep after a cfg reset (otn cycles from its end): accepted at %p, ignored at %p", accepted, ignored);
++    if (accepted.size() == 0 || ignored.size() == 0) fail("the request sweep did not span the withdrawal of the offer");
++
++    // CTRL written in the first clk_cfg cycle after a cfg reset
++    framer_mode = FRAMER_OFF;
++    if (!col_enable_model) enable_column_port();
++    wait_offered("COL_ENABLE at 1 before a cfg reset");
++    pulse_cfg_reset(4);
++    enable_column_port(1'b1);
++    expect_register(REG_CTRL, 32'h0000_0003, "CTRL written in the first cycle after a cfg reset");
++    limit = $realtime + ctrl_settle_ns;
++    while ($realtime < limit) @(posedge clk_otn);
++    repeat (200) begin
++      @(negedge clk_otn);
++      if (col_avail !== 1'b1) begin
++        fail("the frame was not offered after COL_ENABLE was written 1 in the first cycle after a cfg reset");
++        break;
++      end
++    end
++    framer_mode = FRAMER_EAGER;
++    wait_delivered();
++    check_counters("reset_cfg and COL_ENABLE");
++  endtask
++
++  // All three resets, ending otn, dsp, then cfg, with frames arriving while
++  // rst_cfg_n is still low. Nothing may be offered until COL_ENABLE is written.
++  task automatic reset_all_cfg_last();
++    int requests_before;
++    settle_irq_bits();
++    framer_mode = FRAMER_EAGER;
++    col_enable_model = 1'b0;
++    col_enable_time = -1.0e6;
++    fork
++      pulse_cfg_reset(1200);
++      begin
++        fork
++          pulse_otn_reset(5, 1'b0);
++          pulse_dsp_reset(12);
++        join
++        while ($realtime < otn_keep_after) @(posedge clk_dsp);
++        for (int i = 0; i < 3; i++) void'(queue_frame(900, 20, 20, 2));
++        repeat (400) @(posedge clk_dsp);
++        if (!cfg_pin_low) fail("rst_cfg_n rose before the frames after the other resets arrived");
++      end
++    join
++    expect_register(REG_CTRL, CTRL_RESET, "CTRL after all three resets, cfg last");
++    expect_no_avail(1200, "all three resets, cfg last");
++    requests_before = requests_accepted;
++    enable_column_port();
++    expect_avail("COL_ENABLE written 1 after all three resets", requests_before);
++    wait_delivered();
++    check_counters("reset_cfg after all three resets");
+   endtask
+ 
+   // --------------------------------------------------------------------------
+@@ -1373,7 +1606,7 @@ module rxdf_tb;
+     // Reset values and read-only registers
+     expect_register(REG_ID, ID_VALUE, "ID");
+     expect_register(12'h003, ID_VALUE, "ID at 0x003");
+-    expect_register(REG_CTRL, CTRL_RESET, "CTRL at reset");
++    expect_register(REG_CTRL, 32'(ctrl_model), "CTRL with the column port enabled");
+     expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE at reset");
+     expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS at reset");
+     repeat (60) @(posedge clk_cfg);
+@@ -1404,10 +1637,12 @@ module rxdf_tb;
+     axil_write(REG_IRQ_ENABLE, 32'h0000_0021, 4'hF, response, 5, 0, 3);
+     irq_enable_model = 7'h21;
+     expect_register(REG_IRQ_ENABLE, 32'h21, "IRQ_ENABLE written data first");
+-    write_register(REG_CTRL, 32'hFFFF_FFFF, 4'b0000);
+-    expect_register(REG_CTRL, CTRL_RESET, "CTRL after a write without strobes");
++    write_register(REG_CTRL, 32'h0000_0000, 4'b1110);
++    expect_register(REG_CTRL, 32'h0000_0003, "CTRL after a write without byte 0");
++    write_register(REG_CTRL, 32'hFFFF_FFFD);
++    expect_register(REG_CTRL, 32'h0000_0001, "CTRL with reserved bits written");
+     write_register(REG_CTRL, 32'hFFFF_FFFF);
+-    expect_register(REG_CTRL, CTRL_RESET, "CTRL with reserved bits written");
++    expect_register(REG_CTRL, 32'h0000_0003, "CTRL with every bit written");
+ 
+     // Read and write of one register offered in the same cycle
+     fork
+@@ -1580,8 +1815,37 @@ module rxdf_tb;
+   // I = 731 in blocks of 1000 carries 0.731 information per word, about
+   // 421 Gb/s at full rate.
+   task automatic test_linerate();
++    logic [31:0] status;
++    int requests_before;
++    realtime limit;
++
++    // COL_ENABLE still at its reset value: the frame is held and not offered,
++    // and the input stops only at the headroom
+     framer_mode = FRAMER_EAGER;
+     stall_check = 1'b1;
++    stall_exact_level = 1'b1;
++    void'(queue_frame(731, 134, 135, 4));
++    limit = $realtime + 5000.0 * time_scale;
++    while (stall_headroom_cycles < 200 && $realtime < limit) @(posedge clk_dsp);
++    $display("NOTE first input stall at headroom with %0d words taken in and none delivered", first_headroom_level);
++    if (stall_headroom_cycles == 0) fail("the input never stalled with COL_ENABLE at 0");
++    if (stall_cycles != 0) fail($sformatf("the input stalled for %0d cycles with COL_ENABLE at 0 and the buffer short of full", stall_cycles));
++    read_register(REG_STATUS, status);
++    if (status[3:0] !== 4'b0000 || status[15:8] < BUFFER_WORDS - HEADROOM || status[15:8] > BUFFER_WORDS)
++      fail($sformatf("STATUS reads 0x%08h with the buffer full and COL_ENABLE at 0", status));
++    if (requests_accepted != 0) fail("a frame was requested with COL_ENABLE at 0");
++    stall_exact_level = 1'b0;
++    requests_before = requests_accepted;
++    enable_column_port();
++    expect_avail("COL_ENABLE written 1 with a full buffer", requests_before);
++    wait_delivered();
++    $display("NOTE input stalls with COL_ENABLE written late: %0d unexplained, %0d for passes, %0d at headroom",
++             stall_cycles, stall_pass_cycles, stall_headroom_cycles);
++    stall_pass_cycles = 0;
++    stall_headroom_cycles = 0;
++    check_counters("linerate with COL_ENABLE written late");
++
++    // OTUC4 at line rate
+     void'(queue_frame(731, 134, 135, 4));
+     void'(queue_frame(731, 134, 135, 4));
+     wait_delivered();
+@@ -1613,6 +1877,7 @@ module rxdf_tb;
+   endtask
+ 
+   task automatic test_requests();
++    realtime limit;
+     framer_mode = FRAMER_MANUAL;
+ 
+     // Early: nothing offered yet
+@@ -1627,6 +1892,16 @@ module rxdf_tb;
+     while (col_avail !== 1'b1) @(posedge clk_otn);
+     repeat (300) @(posedge clk_otn);
+     if (col_avail !== 1'b1) fail("col_avail fell while its frame waited for a request");
++
++    // A write of COL_ENABLE = 0 withdraws the offer and keeps the frame
++    write_register(REG_CTRL, 32'h0000_0001);
++    limit = $realtime + ctrl_settle_ns;
++    while (col_avail === 1'b1 && $realtime < limit) @(posedge clk_otn);
++    expect_no_avail(300, "COL_ENABLE written 0 with a frame offered");
++    enable_column_port();
++    limit = $realtime + ctrl_settle_ns;
++    while (col_avail !== 1'b1 && $realtime < limit) @(posedge clk_otn);
++    if (col_avail !== 1'b1) fail("the withdrawn frame was not offered again after COL_ENABLE was written 1");
+     manual_pulse(1);
+ 
+     // Repeated within the frame
+@@ -1698,6 +1973,8 @@ module rxdf_tb;
+     join_none
+     // Let any flush that follows the first reset end before traffic starts
+     repeat (150) slower_edge();
++    expect_register(REG_CTRL, CTRL_RESET, "CTRL after all three resets");
++    if (test_name != "linerate") enable_column_port();
+     case (test_name)
+       "workload":    test_workload();
+       "rates":       test_rates();
