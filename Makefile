@@ -35,7 +35,7 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-netlist eco-netlist-bad views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -206,6 +206,17 @@ $(ECO_NETLIST): $(FLOW_BUILD)/eco.key $(SYNTH_DIR)/rxdf.v
 	  ECO_NETLIST_IN=$(SYNTH_DIR)/rxdf.v ECO_NETLIST_OUT=$@) > $(ECO_BUILD)/synth/eco_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/synth/eco_netlist.log; exit 1; }
 	grep "^ECO" $(ECO_BUILD)/synth/eco_netlist.log
+
+# Setup and hold through the touched nets, at SS and FF, on the final
+# report's extraction
+eco-timing: $(ECO_DEF)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  echo "ECO nets, $$corner corner, mode func"; \
+	  $(call run_layout_script,scripts/eco_timing.tcl,ECO_TIMING_LIBS="$$libs" ECO_TIMING_DESIGN=$(ECO_RESULTS)/6_final.odb \
+	    ECO_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef ECO_TIMING_SDC=constraints/func.sdc \
+	    ECO_TIMING_NETS=$(ECO_RESULTS)/eco_nets.txt) 2>&1 | sed -n '/^net /,$$p' || exit 1; \
+	done
 
 # The change applied a second time must stop, since its objects are gone
 eco-netlist-bad: $(ECO_NETLIST)

@@ -39,4 +39,7 @@ if { ![design_is_routed] } {
 }
 
 puts "ECO nets touched   [llength $touched]: [join [lmap net $touched { $net getName }] {, }]"
+set channel [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $channel [join [lmap net $touched { $net getName }] \n]
+close $channel
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
