@@ -14,3 +14,18 @@ rxdf,setup_slack_ns,0.119026
 rxdf,synth_cells,44096
 rxdf,timed_endpoints,46384
 rxdf,wire_length_um,523848
+rxdf_eco,bench_input_stall_cycles,0
+rxdf_eco,bench_otuc4_frame_cycles,956
+rxdf_eco,cell_area_um2,8235.25
+rxdf_eco,core_area_um2,19587.2
+rxdf_eco,die_area_um2,21179
+rxdf_eco,excepted_endpoints,608
+rxdf_eco,exceptions,14
+rxdf_eco,hold_slack_ns,0.009582
+rxdf_eco,max_delays_ns,0.8888
+rxdf_eco,period_ns,0.8888
+rxdf_eco,power_mw,92.0865
+rxdf_eco,setup_slack_ns,0.119026
+rxdf_eco,synth_cells,44096
+rxdf_eco,timed_endpoints,46384
+rxdf_eco,wire_length_um,523866
