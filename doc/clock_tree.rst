@@ -112,7 +112,9 @@ within 20 ps of their plan and 150 ps of the tree latency.
 
 The excerpt below is the report of ``make check-clocks`` on the layout of run
 release-1.0, routed and extracted at SS. Every figure passed, with at least
-73 ps of insertion delay to spare.
+73 ps of insertion delay to spare. The release 1.1 ECO leaves the trees as
+they are, and the report of ``make check-clocks`` on its layout gives the
+same figures to the last digit.
 
 ::
 

@@ -153,3 +153,70 @@ figures are those of run release-1.0.
 +-----+-------------------------------------------------------------------------+
 | C3  | reset_otn passes with the flush at a frame boundary                     |
 +-----+-------------------------------------------------------------------------+
+
+4. Release 1.1 ECO
+==================
+
+The release 1.1 change (*RXDF release 1.1 ECO*) was reviewed before its patch
+was written, by a reviewer who got only the requirements, the specification
+change and the ECO plan, and who worked each reset alone in mid-traffic, a
+CTRL write in the first cycle after each reset, a col_req in the cycle in
+which col_avail falls, and the flush through them. The findings and their
+fixes are listed below. Cover names the bench run, sign-off check or script
+that shows the case, on the ECO layout. Every cover passed in run
+release-1.1.
+
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| ID  | Severity | Failing case                              | Fix                                       | Cover                                     |
++=====+==========+===========================================+===========================================+===========================================+
+| E1  | serious  | The plan proved only a fresh synthesis of | Sign-off's RTL check compares the ECO's   | signoff rtl, equiv and gatesim on the ECO |
+|     |          | the patched RTL. A gate wired to the      | final netlist with the patched RTL, its   | configuration                             |
+|     |          | wrong reset polarity would have passed    | equivalence check with the 1.0 netlist    |                                           |
+|     |          | every planned check.                      | after the same change, and the patched    |                                           |
+|     |          |                                           | bench runs on both netlists.              |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E2  | moderate | The added gate opened a shorter path from | The added gate is gone (E10). The four    | signoff slack at SS and FF on the ECO     |
+|     |          | the reset to D, and rerouting the reset   | rerouted nets are timed by sign-off at    | layout                                    |
+|     |          | net moved its other loads, with no repair | every corner.                             |                                           |
+|     |          | step to mend a hold miss.                 |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E3  | moderate | A cfg or CTRL change that meets the end   | None needed: the otn side's toggle        | bench reset_otn: a CTRL write             |
+|     |          | of an otn reset could leave a stale       | detector is not reset, so the transfer in | swept around the end of an otn reset      |
+|     |          | enable if the toggle's edge were lost.    | flight is taken after the reset, and the  |                                           |
+|     |          |                                           | reset's flush keeps any frame from being  |                                           |
+|     |          |                                           | offered meanwhile. Stated in section 8.3  |                                           |
+|     |          |                                           | of the interface.                         |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E4  | moderate | The planned tests read CTRL, not the otn  | Tests added: otn reset alone with the     | bench reset_otn (enable at 0), reset_cfg  |
+|     |          | copy, tested no otn reset with the enable | enable at 0, several release orders, and  | (five release orders)                     |
+|     |          | at 0 and no order of reset release.       | col_avail watched at the pin.             |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E5  | minor    | Section 6.2 required col_avail at 1 in    | Section 6.2 allows 0 in A + 1 when the    | bench, every run (A + 1 check);           |
+|     |          | A + 1 even when the offer was withdrawn   | offer was withdrawn in A.                 | requests (last cycle as the enable falls) |
+|     |          | in A.                                     |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E6  | minor    | A withdrawn frame was said to be offered  | Unless a flush discards it first.         | specification only; reset_dsp covers the  |
+|     |          | again, even after a flush discarded it.   |                                           | flush's discard of held frames            |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E7  | minor    | The outcome of a col_req in the last      | Section 6.4: accepted, and delivered as   | bench reset_dsp (request swept across     |
+|     |          | offered cycle before a dsp flush was not  | zero words.                               | the flush)                                |
+|     |          | stated.                                   |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E8  | minor    | col_otucn was not given while a frame is  | Section 6.2: 0 at every other time.       | bench, every run (col_otucn check);       |
+|     |          | held but not offered.                     |                                           | linerate, reset_otn                       |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E9  | minor    | The wait of a write after a cfg reset had | Section 8.1: within eight clk_cfg cycles. | bench, every run (write-wait check);      |
+|     |          | no bound, so a bench could not tell it    |                                           | regs, reset_cfg                           |
+|     |          | from a hang.                              |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E10 | minor    | The metal-only search missed storing the  | Adopted: the ECO is metal-only, with A2   | signoff frozen (base layers, no cell      |
+|     |          | register inverted, which keeps the AO221  | on the inverted write data and the two    | added or moved)                           |
+|     |          | and needs no new cell.                    | readers swapped.                          |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E11 | minor    | Filler removal broke the goals of no cell | No filler is touched (E10). An antenna    | signoff frozen and antenna; the ECO       |
+|     |          | added or moved, and an antenna violation  | violation stops the ECO script.           | script's checks                           |
+|     |          | had no action.                            |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| E12 | minor    | The 1.1 LEF and timing models were not    | make views builds them from the ECO       | make views check-views on the ECO layout  |
+|     |          | planned.                                  | layout.                                   |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
