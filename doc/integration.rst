@@ -8,8 +8,13 @@ RXDF integration notes
 
 RXDF is a hard block of one receiver slice, placed between the FEC decoder
 and the OTN framer. The figures below come from run ``release-1.0``, the
-whole sign-off run of the release layout, and from the project's own checks
-and views on that layout.
+whole sign-off run of the release 1.0 layout, and from the project's own
+checks and views on that layout. Release 1.1 is a metal-only ECO of that
+layout (*RXDF release 1.1 ECO*). Run ``release-1.1`` measured the same
+outline, pin, clock, timing, drop and view figures on it. Its power at the
+sustained workload is 92.1 mW against 92.2 mW, since the bench of release
+1.1 writes CTRL before its traffic, and section 2.6 gives the bring-up order
+that release 1.1 needs.
 
 1. Placement and pins
 =====================
@@ -399,8 +404,11 @@ capture cycle with test_mode at 1 has not been timed as a mode of its own.
 5. Hand-off views
 =================
 
-``make views`` writes the views of the block from the final database of the
-layout into the ``views`` folder of the build. Each timing model is written
+``make views`` writes the views of release 1.1 from the final database of
+the ECO layout into the folder ``views/eco`` of the build, and ``make views
+LAYOUT=base`` those of release 1.0 into ``views/base``. Both sets have the
+same files and pins, and release 1.1's differ from 1.0's only in the four
+nets that the ECO routed again. Each timing model is written
 in a session of the layout tool with its own corner loaded alone, from the
 constraints of mode func without the port drivers, so that no arc holds a
 driver's delay or the clock to output of the other corner.
@@ -485,9 +493,10 @@ the block. The LEF's class, size, supply pins and pin edges are checked, and
 every LEF pin must have a Liberty pin. ``make check-views-bad`` reads the FF
 model at SS and passes only if the read-back fails.
 
-The read-back of the views of run release-1.0 is summarized below. Every
-port of the top also met its budget at both corners, and the bad case failed
-on 43 items.
+The read-back of the views of run release-1.0 is summarized below. Run
+release-1.1 read back the views of both releases and gave the same figures
+for each. Every port of the top also met its budget at both corners, and the
+bad case failed on 43 items.
 
 ======  ===============  ==================  ========================
 Corner  Figures matched  Largest difference  Port

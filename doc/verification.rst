@@ -166,3 +166,102 @@ matched the design in every cycle of all twelve runs, because the driver
 keeps s_axis_tvalid high between the beats of an item. With random idle
 cycles added to the driver, it differed in a few cycles of the errors and
 reset_dsp runs, and both runs still passed.
+
+3. Release 1.1
+==============
+
+Release 1.1 resets CTRL.COL_ENABLE to 0 (*RXDF release 1.1 ECO*). Its bench
+is the release 1.0 bench with the changes of the ECO patch, applied to a copy
+by ``make eco-source``, and keeps the twelve runs. The reference model
+resets CTRL to 1. The column monitor takes COL_ENABLE as 0 from the first
+reset on, so a col_avail before the first write of COL_ENABLE = 1 fails the
+run. Every run reads CTRL = 1 after its starting resets, and every run but
+linerate writes CTRL = 3 before its first frame.
+
+Three checks of the monitors apply in every run.
+
+- In cycle A + 1 of an accepted request, col_avail is 1 and col_otucn shows
+  the offered n, unless a write of COL_ENABLE = 0, a cfg reset or a dsp-reset
+  flush may withdraw the offer then, and the request is served in either
+  case.
+- col_otucn is 0 from cycle A + 2 to the first column word, and while no
+  frame is offered or delivered, a frame held with COL_ENABLE at 0 included.
+- awready and wready rise within eight clk_cfg cycles of the cycle in which
+  awvalid and wvalid are both 1, or of the end of a cfg reset that they were
+  held through. A write after a CLEAR of the otn counters is exempt, since
+  the specification gives it no bound.
+
+The checks added to each run are listed below.
+
++-------------+-----------------------------------------------------------------+
+| Run         | Added checks                                                    |
++=============+=================================================================+
+| linerate    | The first OTUC4 frame arrives at line rate with COL_ENABLE at   |
+|             | 0. col_avail stays 0, and the input may stall only once the     |
+|             | words taken in, less the two groups that the column side holds, |
+|             | reach 118, and never takes more than 128. After the write of 1  |
+|             | the held frame is offered and delivered.                        |
++-------------+-----------------------------------------------------------------+
+| reset_dsp   | CTRL = 1 written in the first cfg cycle after a dsp reset in    |
+|             | mid-frame holds the frames after the flush. A request swept     |
+|             | across the cycle in which the flush withdraws the offer, until  |
+|             | one lands in the last cycle with col_avail at 1, is accepted    |
+|             | and delivered as 239n zero words, counted in FRAMES_ZEROED and  |
+|             | FRAMES_OUT.                                                     |
++-------------+-----------------------------------------------------------------+
+| reset_otn   | A write in the first cfg cycle after an otn reset, against the  |
+|             | value that the reset reloads, both ways. An otn reset with      |
+|             | COL_ENABLE at 0 and frames arriving keeps col_avail at 0 until  |
+|             | the write of 1. A CTRL write swept from four cfg cycles before  |
+|             | the end of an otn reset to eight after, both ways: the last     |
+|             | value written holds.                                            |
++-------------+-----------------------------------------------------------------+
+| reset_cfg   | A cfg reset during a column frame, which completes with its own |
+|             | data. A cfg reset with a frame offered: col_avail falls within  |
+|             | 40 clk_cfg and one clk_otn cycle of the reset's end, a request  |
+|             | in the first cycle at 0 is ignored and counted, a request swept |
+|             | across the fall is served while col_avail is 1 on the pin, and  |
+|             | the frame is offered again after the write of 1. CTRL = 3       |
+|             | written in the first cycle after a cfg reset. All three resets  |
+|             | released in five orders (cfg, otn, dsp; otn, dsp, cfg late;     |
+|             | dsp, then cfg with otn; cfg with otn, then dsp; all at once),   |
+|             | each followed by two frames with no offer until the write of 1. |
++-------------+-----------------------------------------------------------------+
+| requests    | A write of COL_ENABLE = 0 withdraws an offer, and a request     |
+|             | swept across that cycle, until one lands in the last cycle with |
+|             | col_avail at 1, is accepted and delivered in full.              |
++-------------+-----------------------------------------------------------------+
+| regs        | CTRL after a write without byte 0, with reserved bits and with  |
+|             | every bit written, and writes offered two to five cycles after  |
+|             | a CTRL write.                                                   |
++-------------+-----------------------------------------------------------------+
+
+The bench, coverage, mutants and netlist simulation of both releases were
+measured by ``signoff run`` on both configurations in run release-1.1, and
+are summarized below.
+
++------------------------+------------------------------+------------------------------+
+| Figure                 | Release 1.0                  | Release 1.1                  |
++========================+==============================+==============================+
+| bench, 12 runs         | all pass, 956 cycles, 0      | all pass, 956 cycles, 0      |
+|                        | stalls                       | stalls                       |
++------------------------+------------------------------+------------------------------+
+| coverage               | 99.6% lines, 99.5% branches  | 99.6% lines, 99.5% branches  |
++------------------------+------------------------------+------------------------------+
+| mutants                | 29 of 30, 16 of 20           | 29 of 30, 17 of 20           |
++------------------------+------------------------------+------------------------------+
+| netlist simulation     | 24 of 24 items               | 24 of 24 items               |
++------------------------+------------------------------+------------------------------+
+
+Mutant 101, which drops the reload of the otn configuration at the end of an
+otn reset, is now caught by reset_cfg. In the step where the otn reset ends
+while rst_cfg_n is still held, the design loads COL_ENABLE = 0 from the cfg
+side's reset value, and the mutant keeps the 1 from before the reset and
+offers a frame. Mutants 15, 90, 92 and 103 survive, for the reasons of
+section 2. For mutant 90 the reload in every cycle of the reset ends with the
+value that the design loads at its end, and the CTRL write swept around the
+end of the otn reset does not tell them apart either.
+
+``make test-sync`` runs on release 1.0's sources only. The reset runs and
+requests of the 1.1 bench were run with the simulator and the synchronizer
+model of tests/sync for seeds 1 and 2 outside the make targets, and passed.

@@ -42,6 +42,9 @@ east attempts 1 to 3   global route  -          -      -           -            
 tree-d                 GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,205       sign-off
 views                  GDS           -          -      -           -             -           -           read-back
 release-1.0            GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,235       sign-off
+eco (a)                ECO           -          -      -           -             -           -           -
+eco (b)                GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,235       sign-off
+release-1.1            GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,235       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -62,3 +65,11 @@ slew of 24 register clock pins. The east-zone attempts are given in *Run
 record: east-zone overflow of the global route*, and run views in
 *Hand-off views read back*. Run release-1.0 is the clean-checkout build of
 release 1.0 (*Release run release-1.0*).
+
+The ECO runs made release 1.1 on the routed 1.0 layout (*Run record:
+release 1.1 ECO*). Run eco (a), which added an AND2 gate, stopped in its
+script before routing, and eco (b) is the metal-only change that was kept,
+whose overflow is release 1.0's, since its incremental route added none.
+Run release-1.1 is the clean-checkout build of both releases (*Release run
+release-1.1*), and its figures are those of the ECO layout. Release 1.0's
+figures in that run equal those of run release-1.0.
