@@ -50,8 +50,9 @@ second time on the changed netlist, stops as it must:
 
 The incremental global route added no congestion marker of its own, so the
 global route's overflow stays that of release 1.0 (16 east-zone edges, one
-track each, signoff/pending). Detailed routing of the four nets took 1.7 s
-and ended with no violation, and the antenna check found none.
+track each, listed in signoff/pending, now tb/pending). Detailed routing of
+the four nets took 1.7 s and ended with no violation, and the antenna check
+found none.
 
 3. Equivalence
 ==============

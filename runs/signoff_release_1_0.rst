@@ -30,8 +30,8 @@ same, and a first release run on a commit of the same content as 766330b
 whose log messages were reworded afterwards. The rehearsal's bench figures
 differ, since the bench changed after it. The whole run took about 40
 minutes.
-``signoff run --release`` was not run, because signoff/pending holds the
-open east-zone overflow of design review R10.
+``signoff run --release`` was not run, because signoff/pending (now
+tb/pending) holds the open east-zone overflow of design review R10.
 
 2. Own checks
 =============

@@ -33,8 +33,8 @@ committed before this run, so the record check compared every main figure of
 both releases with them, and passed 17 of 17 items for each. ``make
 signoff`` took 99 minutes, and the views of both releases with their
 read-back 5 more, on the same machine as a CI run of the same commit.
-``signoff run --release`` was not run, because signoff/pending holds the
-open east-zone overflow of design review R10.
+``signoff run --release`` was not run, because signoff/pending (now
+tb/pending) holds the open east-zone overflow of design review R10.
 
 2. Own checks
 =============
