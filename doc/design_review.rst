@@ -220,3 +220,97 @@ release-1.1.
 | E12 | minor    | The 1.1 LEF and timing models were not    | make views builds them from the ECO       | make views check-views on the ECO layout  |
 |     |          | planned.                                  | layout.                                   |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+
+5. Release 2.0 grade
+====================
+
+Section 13 of the plan, the 1.25 GHz grade, was reviewed after the grade's
+first synthesis and placement and before the layout that was kept, by a
+reviewer who got only the requirements, the plan and the change request. The
+reviewer recomputed the budgets of sections 11 and 13 at 800 ps and 1600 ps,
+and worked through the 1:2 paths and the crossing bound, the port budgets in
+absolute time, the insertion, skew and offset rules, hold and the hold-fix
+limit, the SLVT share, the outline and pins of the drop-in, power and IR drop
+at the higher clock, the bench and sign-off at the new clocks, and the
+clock-ratio range. The budget arithmetic of section 13, the 1:2 paths, the
+hold-fix and SLVT figures and the ratio range of 0.6 to 16 held. The
+findings, their fixes and covers are listed below. Cover names the run,
+check or script that shows the case on the grade's layout.
+
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| ID  | Severity | Failing case                              | Fix                                       | Cover                                     |
++=====+==========+===========================================+===========================================+===========================================+
+| G1  | moderate | Section 13 names no sign-off              | signoff/rxdf_1g25.toml includes the       | signoff run on signoff/rxdf_1g25.toml,    |
+|     |          | configuration for release 2.0, so the     | grade's locked limits (clk_dsp 800 ps,    | whose timing reads 800 and 1600 ps; CI's  |
+|     |          | grade would be signed off with            | clk_cfg 1600 ps) and the block's common   | lock, design and bench checks on it       |
+|     |          | signoff/rxdf.toml, the locked limits of   | settings. Its design file runs every      |                                           |
+|     |          | release 1.0 (clk_dsp 888.8 ps, clk_cfg    | bench run with +dsp_ns=0.8, the slow-otn  |                                           |
+|     |          | 1777.6 ps) and a bench without            | ratio run with clk_otn at 1.3333 ns, and  |                                           |
+|     |          | +dsp_ns=0.8. The fill map to tracker path | the workload that gives power at the      |                                           |
+|     |          | then reads +119.0 ps instead of +30.2 ps  | grade's clocks.                           |                                           |
+|     |          | and the worst stream input +288.3 ps      |                                           |                                           |
+|     |          | instead of +199.5 ps, so a grade that     |                                           |                                           |
+|     |          | misses 800 ps by up to 88.8 ps passes.    |                                           |                                           |
+|     |          | The sustained workload, whose activity    |                                           |                                           |
+|     |          | sets power and IR drop, would run at      |                                           |                                           |
+|     |          | 1.125 GHz.                                |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| G2  | moderate | The grade shares constraints/rxdf.sdc and | The offset stays -40 ps in both grades,   | release 1.0 rebuilt after the change:     |
+|     |          | constraints/offsets.sdc with releases 1.0 | so constraints/offsets.sdc is unchanged.  | final DEF and netlist identical to run    |
+|     |          | and 1.1, and section 13.4 puts any useful | The grade takes its period from the speed | release-1.0's; make signoff holds 1.0 and |
+|     |          | skew of the grade into offsets.sdc. An    | grade (RXDF_GRADE) in the same constraint | 1.1 to their recorded figures             |
+|     |          | offset added there for 2.0 is built into  | files, which only the grade's build and   |                                           |
+|     |          | the tree of release 1.0 by the clean      | sign-off set. An offset for the grade     |                                           |
+|     |          | rebuild of make signoff, and the metal-   | alone would go in a branch on it (plan    |                                           |
+|     |          | only 1.1 ECO then runs on that changed    | section 13.4).                            |                                           |
+|     |          | database, so neither release is rebuilt   |                                           |                                           |
+|     |          | as it was signed off. Nor does the plan   |                                           |                                           |
+|     |          | say where the 800 ps period is set, which |                                           |                                           |
+|     |          | rxdf.sdc also takes its crossing bound    |                                           |                                           |
+|     |          | from.                                     |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| G3  | moderate | The useful-skew rule of section 13.4      | Section 13.4 adds the 350 ps insertion    | make check-clocks on the 1g25 layout      |
+|     |          | allows an offset of up to 150 ps from the | limit to the rule: a late offset reaches  | (insertion at most 271.2 ps)              |
+|     |          | tree latency but omits the 350 ps         | at most about 128 ps on clk_dsp and 86 ps |                                           |
+|     |          | insertion limit, offsets included. A      | on clk_otn. The grade needed no useful    |                                           |
+|     |          | clk_dsp capture register delayed by +130  | skew.                                     |                                           |
+|     |          | ps arrives at 221.3 + 130 = 351.3 ps      |                                           |                                           |
+|     |          | (mean latency of run release-1.0). On     |                                           |                                           |
+|     |          | clk_otn (263.8 ps mean) every late offset |                                           |                                           |
+|     |          | over 86.2 ps exceeds 350 ps.              |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| G4  | moderate | Section 13 gives no power or IR figure at | Power and IR drop are computed by sign-   | signoff power and ir on                   |
+|     |          | 1.25 GHz. The integration notes leave the | off on the grade's layout from the        | signoff/rxdf_1g25.toml; *RXDF integration |
+|     |          | top 0.60% (4.2 mV) at about 132 mA, from  | workload at the grade's clocks, and the   | notes*, section 6                         |
+|     |          | 92.2 mW at 1.125 GHz, so the block and    | integration notes give the grade's power, |                                           |
+|     |          | top drops fill 2% exactly. The clk_dsp    | drop and the share left for the top.      |                                           |
+|     |          | and clk_cfg trees, about half of the 7.9  |                                           |                                           |
+|     |          | mW clock network, rise by 11% with the    |                                           |                                           |
+|     |          | clock, and with all clk_dsp power scaled  |                                           |                                           |
+|     |          | the bound is 102.4 mW, a block drop of    |                                           |                                           |
+|     |          | 1.56% and about 146 mA. A top built to    |                                           |                                           |
+|     |          | release 1.0's share then drops up to 4.7  |                                           |                                           |
+|     |          | mV where 3.1 mV is left, 2.2% in all.     |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| G5  | minor    | Section 13.2 takes 88.8 ps from every     | Section 13.2 gives the bound: every path  | signoff slack at SS in mode func on the   |
+|     |          | path and calls +30.2 ps the least of any. | captured by clk_cfg kept +456.5 ps in     | 1g25 layout (clk_cfg's worst path +402.1  |
+|     |          | Paths from clk_cfg to clk_cfg (AXI4-Lite  | release 1.0, so at least +278.9 ps at     | ps)                                       |
+|     |          | decode, register file, read data, irq)    | 1600 ps.                                  |                                           |
+|     |          | lose 177.6 ps (1777.6 to 1600 ps), as the |                                           |                                           |
+|     |          | AXI4-Lite ports do in section 13.1. The   |                                           |                                           |
+|     |          | only bound that the plan gives them is    |                                           |                                           |
+|     |          | release 1.0's worst path less 177.6 ps,   |                                           |                                           |
+|     |          | which is -58.6 ps, and none is listed.    |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| G6  | minor    | The hand-off views and integration        | make views VARIANT=1g25 writes the        | make views check-views check-views-bad    |
+|     |          | figures of 2.0 are not planned. make      | grade's views, and make check-lef         | check-lef check-lef-bad cfg-window        |
+|     |          | views writes views/base (1.0) and         | compares its LEF with release 1.0's. The  | VARIANT=1g25                              |
+|     |          | views/eco (1.1) only. The top balances    | integration notes give the grade's mean   |                                           |
+|     |          | clk_dsp with the all-register mean of     | arrivals and its clk_cfg window.          |                                           |
+|     |          | 202.8 ps at SS and 131.1 ps at FF and     |                                           |                                           |
+|     |          | keeps clk_cfg within 16 ps early to 38 ps |                                           |                                           |
+|     |          | late of clk_dsp, all measured on trees    |                                           |                                           |
+|     |          | that the 1g25 flow rebuilds, so a top     |                                           |                                           |
+|     |          | that reuses them carries the difference   |                                           |                                           |
+|     |          | into the stream budget and the 1:2 hold.  |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+

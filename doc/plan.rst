@@ -587,4 +587,168 @@ Sign-off is the ``signoff`` command, configured in signoff/rxdf.toml with the
 locked limits. Targets that it does not measure (insertion delay, skew,
 offsets, hold-fix area, SLVT share, starting utilization, scan shift and the
 four-state reset check) are measured by the project's own scripts, and each
-miss stands in signoff/pending under a key without a colon.
+miss stands in tb/pending under a key without a colon.
+
+13. The 1.25 GHz grade
+======================
+
+Release 2.0 is a faster speed grade of the same block: clk_dsp at 1.25 GHz
+(800 ps) and clk_cfg at 625 MHz (1600 ps) from the same PLL, still 1:2 and
+edge-aligned. clk_otn (1.0 GHz) and scan shift (100 MHz) are unchanged, as are
+all other requirements of sections 2 to 12. The function is release 1.1's
+(rtl/ with eco/col_enable_reset.patch), synthesized afresh, so CTRL.COL_ENABLE
+is stored true, and K stays 2. The block is a drop-in for release 1.0 (same
+die, outline, pin positions and pin order). Its layout, flow variant ``1g25``,
+keeps release 1.0's floorplan and power grid unless a run shows cause, and
+rebuilds the trees, scan order, hold repair and routing. The grade's first
+synthesis has 44,323 cells (10,933 registers, 9,362.5 um2), against release
+1.0's 44,096 at 888.8 ps.
+
+13.1 Ports, crossings and outline
+---------------------------------
+
+Port budgets are absolute, so each port loses what its clock loses, and its
+register next to the pin keeps what is left positive (worst setup at SS on
+release 1.0's layout, run release-1.0, less that loss). The stream has 445 ps
+inside the block instead of 533.8 ps: its worst input goes from +288.3 to
++199.5 ps and s_axis_tready from +350.3 to +261.5 ps. AXI4-Lite has 710 ps
+instead of 887.6 ps: input +684.2 to +506.6 ps, output +693.0 to +515.4 ps.
+The column port is unchanged. The crossing bound, a set_max_delay of one
+clk_dsp period, becomes 800 ps. The constraints take clk_dsp's period from
+the speed grade, which only the grade's build and sign-off set, and derive
+clk_cfg's period and the bound from it, so every release reads the same
+files. Release 1.0's worst bounded crossing, from CTRL to the otn status
+transfer, goes from +721.3 to +632.5 ps.
+
+The grade drops into release 1.0's die slot. Sized from its own netlist
+(section 8.1), its first floorplan came out at a core of 286.20 by 68.58 um
+in a die of 290.52 by 72.63 um, which moved 1,159 of the 1,183 signal pins
+by up to 0.59 um. The ``1g25`` variant therefore takes release 1.0's die and
+core as they stand (291.06 by 72.765 um, core 286.74 by 68.31 um), and the
+pins follow from them as in release 1.0. In that core the grade starts at
+52.10% utilization. The global route of its kept placement (run grade-c),
+before trees and repair, leaves 32 gcell edges one track over the adjusted
+capacity, which by itself is no cause to change the floorplan.
+
+13.2 Timing budget at 800 ps
+----------------------------
+
+The table gives each path of section 11 with its worst setup slack at SS on
+release 1.0's layout (run release-1.0), less the 88.8 ps that clk_dsp loses;
+paths on clk_otn keep their period and slack. First placement means the
+grade's first placement, with global route parasitics and ideal clocks.
+
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+| Path                           | Period  | Release   | Less      | Planned fix                                    |
+|                                |         | 1.0 slack | 88.8 ps   |                                                |
++================================+=========+===========+===========+================================================+
+| removal stage, 9 mux levels,   | 800 ps  | +137.2 ps | +48.4 ps  | none: synthesis at 800 ps and placement        |
+| replicated selects             |         |           |           | sizing; first placement +46.6 ps               |
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+| merge accumulator loop         | 800 ps  | +138.6 ps | +49.8 ps  | none: placement buffers the start select       |
+|                                |         |           |           | (-128.0 ps by fan-out wires alone in the       |
+|                                |         |           |           | grade's first synthesis); first placement      |
+|                                |         |           |           | +60.9 ps                                       |
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+| fill map next-run loop         | 800 ps  | +120.7 ps | +31.9 ps  | none; a loop takes no useful skew, so sizing,  |
+|                                |         |           |           | then SLVT; first placement +84.3 ps            |
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+| fill loop: level, decision and | 1000 ps | +279.0 ps | unchanged | none                                           |
+| read pointer                   |         |           |           |                                                |
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+| read pointer to eight banks    | 1000 ps | +618.2 ps | unchanged | none                                           |
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+| bank read to group register    | 1000 ps | +566.7 ps | unchanged | none                                           |
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+| OR bus to column output        | 1000 ps | +273.9 ps | unchanged | none                                           |
+| register                       |         |           |           |                                                |
++--------------------------------+---------+-----------+-----------+------------------------------------------------+
+
+Paths that clk_cfg launches and captures lose 177.6 ps (1777.6 to
+1600 ps). On release 1.0 every path captured by clk_cfg kept at least
++456.5 ps (run release-1.0), so they keep at least +278.9 ps.
+
+No path is planned below zero. Release 1.0's worst path, outside the table
+(fill map group register to the tracker's count of words left), goes from
++119.0 to +30.2 ps, the least of any. The grade's first synthesis estimates
+the clock met with 18 ps to spare. Its worst paths, the tracker's length count
+(+17.6 ps), input slice to fill map (+18.2 ps) and merge start to held lane
+(+18.7 ps), read +84.0, +49.3 and +60.9 ps in the first placement, whose
+clk_dsp WNS is +56.0 ps placed and +46.6 ps after global route, before tree
+skew (17.6 ps in release 1.0).
+
+13.3 1:2 paths
+--------------
+
+Paths from clk_cfg to clk_dsp and back are timed as one clk_dsp period, so
+they also lose 88.8 ps. Measured for this plan on release 1.0's layout at SS
+(run release-1.0), the worst clk_cfg to clk_dsp path (CTRL to the input
+slice's ready register) goes from +273.3 to +184.5 ps, and the worst clk_dsp
+to clk_cfg path (dsp flush state to the AXI read data) from +456.5 to
++367.7 ps. The first placement reads +413.9 ps on the latter. No fix is
+planned.
+
+13.4 Offsets re-planned
+-----------------------
+
++----------------------------+---------+-------------+--------+--------------------------------+
+| Pins                       | Clock   | Release 1.0 | Grade  | Reason                         |
++============================+=========+=============+========+================================+
+| wclk of the eight banks    | clk_dsp | -40 ps      | -40 ps | hold of the macros' write      |
+| and the two queue macros   |         |             |        | inputs, unchanged by period    |
++----------------------------+---------+-------------+--------+--------------------------------+
+
+With the offset built, the macro write inputs hold by only +15.9 ps at FF
+(run release-1.0), so it keeps its size. Its cost is setup on the write
+paths, whose worst (tracker to the queue address macro) goes from +301.1 to
++212.3 ps. No other offset is planned, and constraints/offsets.sdc is
+unchanged. Useful skew is kept in reserve for a routed path that misses: only
+on a path that is not a loop, only where the capturing register's own paths
+have slack to give, within 150 ps of the tree latency and 20 ps of plan,
+with the pin's arrival within the 350 ps insertion limit, and with its reason
+in offsets.sdc. A late offset can therefore reach at most about 128 ps on
+clk_dsp and 86 ps on clk_otn (mean latencies of run release-1.0). An offset
+for the grade alone goes in a branch on the speed grade, so that releases
+1.0 and 1.1 keep their trees.
+
+13.5 Hold and hold-fix
+----------------------
+
+Hold is unchanged in nature: same-clock and 1:2 paths check it at a common
+edge and crossings not at all, so no hold slack depends on the period. The
+rebuilt trees and repair must again close hold at SS and FF (release 1.0 at
+FF: +9.6 ps func, +9.7 ps shift) with hold-fix cells under 8%. Release 1.0
+used 3.05% with the four measures of section 11.1. Its first final layout,
+before the chains were reordered and the read-clock offsets dropped, needed
+7.34%. The grade keeps all four, with clk_cfg's root chain re-trimmed to the
+new clk_dsp latency.
+
+13.6 RTL change
+---------------
+
+None is planned. An RTL change is the last resort, only where a timing report
+of the routed grade shows that no layout change (synthesis at 800 ps,
+placement and sizing, useful skew within the offset rules, SLVT within 35%)
+closes a path. That report is its reason, and it is a patch of its own applied
+after eco/col_enable_reset.patch that keeps K = 2, the 956-cycle OTUC4 frame
+with no input stall, the two fixed latencies and the headroom of section 3.
+
+13.7 SLVT budget use
+--------------------
+
+Release 1.0 holds 1,648 SLVT cells (3.29%), about 1,060 of them clock buffers.
+The grade's first placement holds 2,457 before any tree, 5.31% of its 46,310
+cells (taps, ties and macros aside), 1,506 of them AO32x1 from the repair;
+trees of release 1.0's size bring this to about 7%. The 35% limit leaves room
+for about 14,000 more for paths that sizing cannot close.
+
+13.8 As built
+-------------
+
+The grade's kept layout (run grade-c, *Run record: the 1.25 GHz grade*)
+needed no RTL change, no useful skew beyond the write-clock offset and no
+SLVT beyond what repair chose (3.22% of cells). Sign-off gives +58.0 ps of
+setup at SS, on the tracker's length count, and +9.8 ps of hold at FF, on
+the AXI4-Lite ready inputs. The write-clock offset was realized at -31.3 to
+-34.6 ps, within 20 ps of its plan, and hold-fix cells take 2.98% of the
+standard-cell area.
