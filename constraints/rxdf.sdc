@@ -9,14 +9,26 @@ if {![info exists rxdf_mode]} {
   set rxdf_mode flow
 }
 
+# Speed grade: base for releases 1.0 and 1.1 (clk_dsp 1.125 GHz), 1g25 for
+# release 2.0 (clk_dsp 1.25 GHz). The grade comes from RXDF_GRADE, which the
+# build and sign-off set for the 1g25 layout alone.
+set rxdf_grade base
+if {[info exists ::env(RXDF_GRADE)]} {
+  set rxdf_grade $::env(RXDF_GRADE)
+}
+set dsp_periods {base 888.8 1g25 800.0}
+if {![dict exists $dsp_periods $rxdf_grade]} {
+  error "rxdf.sdc: unknown speed grade $rxdf_grade"
+}
+
 # Times in ps, loads in fF
-set dsp_period      888.8
+set dsp_period      [dict get $dsp_periods $rxdf_grade]
 set otn_period      1000.0
-set cfg_period      1777.6
+set cfg_period      [expr {2.0 * $dsp_period}]
 set stream_budget   355.0
 set column_budget   450.0
 set axil_budget     890.0
-set crossing_bound  888.8
+set crossing_bound  $dsp_period
 
 if {$rxdf_mode eq "shift"} {
   set dsp_period    10000.0
