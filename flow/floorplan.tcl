@@ -60,6 +60,15 @@ set core_bottom [expr { round($core_bottom / $row_height) * $row_height }]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $core_bottom \
   [expr { $margin + $core_width }] [expr { $core_bottom + $core_height }]]
+# A frozen outline stands in place of the sized one where the settings give
+# it, and the starting utilization is then reported against its core.
+if { [info exists ::env(FROZEN_DIE_AREA)] } {
+  set ::env(DIE_AREA)  $::env(FROZEN_DIE_AREA)
+  set ::env(CORE_AREA) $::env(FROZEN_CORE_AREA)
+  lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+  set core_width  [expr { $core_ux - $core_lx }]
+  set core_height [expr { $core_uy - $core_ly }]
+}
 unset ::env(CORE_UTILIZATION)
 
 puts [format "Floorplan: cells %.1f um2 (%d scan flops), macros %.1f um2" \
