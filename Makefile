@@ -7,9 +7,26 @@ EMPTY       :=
 SPACE       := $(EMPTY) $(EMPTY)
 COMMA       := ,
 
-FLOW_BUILD  := $(abspath build/flow)
+# Layout variant: base builds releases 1.0 and 1.1 from rtl/, and 1g25 the
+# 1.25 GHz grade of release 2.0 from release 1.1's patched sources, in a build
+# folder of its own. The constraints read the grade from RXDF_GRADE.
+VARIANT     ?= base
+ECO_BUILD   := $(abspath build/eco)
+ECO_SOURCE  := build/eco/source
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
-RTL_FILES   ?= $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
+RTL_ORDER   := $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
+ifeq ($(VARIANT),base)
+FLOW_BUILD  := $(abspath build/flow)
+RTL_FILES   ?= $(RTL_ORDER)
+SOURCE_KEY  :=
+else ifeq ($(VARIANT),1g25)
+FLOW_BUILD  := $(abspath build/1g25)
+RTL_FILES   ?= $(addprefix $(ECO_SOURCE)/,$(RTL_ORDER))
+SOURCE_KEY  := $(ECO_BUILD)/design.json
+export RXDF_GRADE := 1g25
+else
+$(error VARIANT must be base or 1g25)
+endif
 FLOW_SDC    ?= constraints/rxdf.sdc
 OFFSETS_SDC := constraints/offsets.sdc
 
@@ -20,7 +37,7 @@ SYNTH_DIR   := $(FLOW_BUILD)/synth
 GROUTE_DIR  := $(FLOW_BUILD)/groute
 PLACED_DB   := $(ORFS_RESULTS)/3_place.odb
 PLACED_DEF  := $(FLOW_BUILD)/rxdf_placed.def
-IMAGES      := doc/images/rxdf_placement.png doc/images/rxdf_congestion.png
+IMAGE_NAME  := $(if $(filter 1g25,$(VARIANT)),rxdf_1g25,rxdf)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -32,10 +49,10 @@ PLACE_INPUTS     := flow/scan_stitch.tcl flow/export.tcl
 GROUTE_INPUTS    := flow/global_route.tcl flow/report_timing.tcl
 CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl $(OFFSETS_SDC) \
                     tools/trunk_routing.tcl tools/estimate_rules.tcl
-ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl tools/estimate_rules.tcl
+ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl flow/route_fix.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source grade-design check-lef check-lef-bad eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -50,7 +67,7 @@ update_key = mkdir -p $(dir $(1)) && \
 	{ for file in $(2); do echo "$$file"; sha256sum < "$$file"; done; } | sha256sum > $(1).new && \
 	{ cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
 
-$(FLOW_BUILD)/synth.key: FORCE
+$(FLOW_BUILD)/synth.key: $(SOURCE_KEY) FORCE
 	@$(call update_key,$@,$(RTL_FILES) $(FLOW_SDC) $(OFFSETS_SDC) tools/synth.tcl tools/tools.mk)
 
 $(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.key FORCE
@@ -119,11 +136,12 @@ $(GROUTE_DIR)/timing_groute.rpt: $(FLOW_BUILD)/groute.key $(PLACED_DB)
 	cat $(GROUTE_DIR)/timing_placed.rpt | head -8
 
 images: $(GROUTE_DIR)/timing_groute.rpt
-	mkdir -p doc/images
+	mkdir -p doc/images $(FLOW_BUILD)/images
 	$(call run_picture_script,flow/layout_image.tcl,IMAGE_LEF="$(CELL_LEFS)" \
-	  IMAGE_DEF=$(PLACED_DEF) IMAGE_MARKERS=$(GROUTE_DIR)/congestion.rpt IMAGE_DIR=$(abspath doc/images)) \
+	  IMAGE_DEF=$(PLACED_DEF) IMAGE_MARKERS=$(GROUTE_DIR)/congestion.rpt IMAGE_DIR=$(FLOW_BUILD)/images) \
 	  2>&1 | grep -v XDG_RUNTIME_DIR
-	for image in $(IMAGES); do convert $$image -resize 1000x -colors 64 $$image; done
+	for kind in placement congestion; do \
+	  convert $(FLOW_BUILD)/images/rxdf_$$kind.png -resize 1000x -colors 64 doc/images/$(IMAGE_NAME)_$$kind.png; done
 
 # ----------------------------------------------------------------------------
 # Clock tree, timing repair on the tree
@@ -147,6 +165,8 @@ route: $(ROUTED_DB)
 $(ROUTED_DB): $(FLOW_BUILD)/route.key $(CTS_DB)
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) -o $(CTS_DB) -o $(ORFS_RESULTS)/4_cts.sdc do-route
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/route_fix.tcl) RUN_LOG_NAME_STEM=5_4_route_fix
+	grep -E "^Route fix: (0 violations|.*no violation left)" $(ORFS_LOGS)/5_4_route_fix.log
 
 # Overflowed gcell edges of the final global route, by zone, layer and net
 congestion-edges: $(ROUTED_DB)
@@ -173,8 +193,6 @@ $(FINAL_GDS): $(FINAL_DEF)
 # the copy's design.json names the copied files from the project's root. The
 # layout change is a stage of its own on the final 1.0 database, run as the
 # flow variant eco and finished by the flow's final report and GDS merge.
-ECO_BUILD   := $(abspath build/eco)
-ECO_SOURCE  := build/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/eco
 ECO_DEF     := $(ECO_RESULTS)/6_final.def
@@ -193,6 +211,16 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/source.key
 	cp -r rtl tb design.json $(ECO_SOURCE)
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $@
+
+# The grade's design file is release 1.1's, with the grade's clocks in its
+# clocks and bench runs.
+GRADE_DESIGN := build/1g25/design.json
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(ECO_BUILD)/design.json scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $< $@
 
 # Sign-off compares the layout with the netlist after the same change, since
 # the change stores a register inverted, which synthesis would not.
@@ -241,15 +269,19 @@ $(ECO_GDS): $(ECO_DEF)
 layout-image: $(FINAL_DEF)
 	mkdir -p doc/images
 	$(call run_picture_script,flow/routed_image.tcl,IMAGE_LEF="$(CELL_LEFS)" IMAGE_DEF=$(FINAL_DEF) \
-	  IMAGE_FILE=$(abspath doc/images/rxdf_routed.png)) 2>&1 | grep -v XDG_RUNTIME_DIR
-	convert doc/images/rxdf_routed.png -resize 1000x -colors 64 doc/images/rxdf_routed.png
+	  IMAGE_FILE=$(abspath doc/images/$(IMAGE_NAME)_routed.png)) 2>&1 | grep -v XDG_RUNTIME_DIR
+	convert doc/images/$(IMAGE_NAME)_routed.png -resize 1000x -colors 64 doc/images/$(IMAGE_NAME)_routed.png
 
 # ----------------------------------------------------------------------------
 # Layout of the views and checks
 # ----------------------------------------------------------------------------
 # The views and the checks below read release 1.1's ECO layout, or release
 # 1.0's with LAYOUT=base. Both share the placement and the scan chains.
+ifeq ($(VARIANT),1g25)
+LAYOUT         := 1g25
+else
 LAYOUT         ?= eco
+endif
 LAYOUT_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/$(LAYOUT)
 LAYOUT_DEF     := $(LAYOUT_RESULTS)/6_final.def
 LAYOUT_DB      := $(LAYOUT_RESULTS)/6_final.odb
@@ -318,30 +350,62 @@ check-views-bad: $(VIEWS_CHECK)/block_slow.tsv
 	  echo "the read-back passed the FF model at SS"; exit 1; \
 	else echo "the read-back failed on the FF model at SS, as it must"; fi
 
+# The grade's LEF must keep release 1.0's outline and pins, which make views
+# LAYOUT=base writes. The bad case moves one pin by one M4 pitch.
+REFERENCE_LEF := $(abspath build/flow)/views/base/rxdf.lef
+
+check-lef: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
+	@test -f $(REFERENCE_LEF) || { echo "No release 1.0 LEF at $(REFERENCE_LEF): make views LAYOUT=base"; exit 1; }
+	python3 scripts/lef_pins.py $(VIEWS_DIR)/rxdf.lef $(REFERENCE_LEF)
+
+check-lef-bad: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
+	@awk '/^  PIN / { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.072; $$4 += 0.072; moved = 1 } { print }' \
+	  $(VIEWS_DIR)/rxdf.lef > $(VIEWS_CHECK)/rxdf_moved_pin.lef
+	@if python3 scripts/lef_pins.py $(VIEWS_CHECK)/rxdf_moved_pin.lef $(VIEWS_DIR)/rxdf.lef; then \
+	  echo "lef_pins passed a LEF with a moved pin"; exit 1; \
+	else echo "lef_pins failed on the moved pin, as it must"; fi
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The project's own checks run first, on each layout, since sign-off copies
-# the layout at its start but reads the netlists and the GDS later on. The
-# four-state check of release 1.1 runs on the patched sources. Every check
-# runs, and any failure fails the target. RECORD=--record renews the figures
-# of runs/signoff.csv; without it sign-off holds both releases to them.
+# The patched sources are made first. The two independent layouts, release
+# 1.0 with its ECO and the 1.25 GHz grade, then build side by side, each at
+# its own pinned thread count, since only the grade's build reads those
+# sources.
+# The project's own checks run next, on each of the three layouts, since
+# sign-off copies a layout at its start but reads the netlists and the GDS
+# later on. The four-state checks of release 1.1 and of the grade run on the
+# patched sources. Every check runs, and any failure fails the target.
+# RECORD=--record renews the figures of runs/signoff.csv; without it sign-off
+# holds every release to them.
 OWN_CHECKS := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
 RECORD     ?=
 
-signoff: $(FINAL_GDS) $(ECO_GDS) $(ECO_NETLIST) $(ECO_BUILD)/design.json
+.PHONY: layouts-base layouts-1g25
+# Each layout builds serially inside, since the flow's stages share files.
+layouts-base:
+	$(MAKE) --no-print-directory -j1 VARIANT=base $(FINAL_GDS) $(ECO_GDS) $(ECO_NETLIST)
+
+layouts-1g25:
+	$(MAKE) --no-print-directory -j1 VARIANT=1g25 gds grade-design
+
+signoff:
+	$(MAKE) --no-print-directory VARIANT=base eco-source
+	$(MAKE) --no-print-directory -j2 layouts-base layouts-1g25
 	@status=0; \
-	for layout in base eco; do \
-	  source=.; \
-	  if [ $$layout = eco ]; then source=$(ECO_SOURCE); fi; \
+	for layout in base eco 1g25; do \
+	  settings="VARIANT=base LAYOUT=$$layout XCHECK_SOURCE=."; \
+	  if [ $$layout = eco ]; then settings="VARIANT=base LAYOUT=eco XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
+	  if [ $$layout = 1g25 ]; then settings="VARIANT=1g25 XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
 	  for check in $(OWN_CHECKS); do \
 	    echo "==== $$check ($$layout)"; \
-	    if $(MAKE) --no-print-directory $$check LAYOUT=$$layout XCHECK_SOURCE=$$source; then echo "==== $$check ($$layout): passed"; \
+	    if $(MAKE) --no-print-directory $$check $$settings; then echo "==== $$check ($$layout): passed"; \
 	    else echo "==== $$check ($$layout): failed"; status=1; fi; \
 	  done; \
 	done; \
 	signoff run signoff/rxdf.toml $(RECORD) --out build/signoff/full || status=1; \
 	signoff run signoff/rxdf_eco.toml $(RECORD) --out build/signoff/eco || status=1; \
+	signoff run signoff/rxdf_1g25.toml $(RECORD) --out build/signoff/1g25 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # rxdf.toml : sign-off configuration of rxdf
 # ----------------------------------------------------------------------------
 
-include = ["signoff/rxdf.limits.toml", "signoff/rxdf_block.toml"]
+include = ["signoff/rxdf.limits.toml", "signoff/rxdf_modes.toml", "signoff/rxdf_block.toml"]
 design  = "design.json"
 
 # Build folder of the layout, another one by -D flow=FOLDER

@@ -1,19 +1,7 @@
 # ----------------------------------------------------------------------------
-# rxdf_block.toml : modes, macros, scan and crossings of rxdf
+# rxdf_block.toml : macros, scan and crossings of rxdf
 # ----------------------------------------------------------------------------
 # Included by the configuration of each release.
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
 # Macros

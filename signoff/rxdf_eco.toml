@@ -2,7 +2,7 @@
 # rxdf_eco.toml : sign-off configuration of the release 1.1 ECO
 # ----------------------------------------------------------------------------
 
-include = ["signoff/rxdf.limits.toml", "signoff/rxdf_block.toml"]
+include = ["signoff/rxdf.limits.toml", "signoff/rxdf_modes.toml", "signoff/rxdf_block.toml"]
 design  = "build/eco/design.json"
 
 # Build folder of the layout, another one by -D flow=FOLDER

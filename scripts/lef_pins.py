@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# lef_pins.py : compare a block LEF's outline and pins with a reference
+# ----------------------------------------------------------------------------
+"""Run as: lef_pins.py LEF REFERENCE_LEF
+
+Exits 1 when the outline, the origin, the pin names or any pin's direction,
+layers and shapes differ, and 2 when a file holds no macro or no pin."""
+
+import sys
+
+
+def read_macro(path):
+    outline = {}
+    pins = {}
+    order = []
+    pin = None
+    layer = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                outline["name"] = words[1]
+            elif words[0] in ("SIZE", "ORIGIN") and pin is None:
+                outline[words[0]] = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = {"direction": None, "shapes": set()}
+                order.append(pin)
+            elif pin is not None and words[0] == "DIRECTION":
+                pins[pin]["direction"] = words[1]
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "RECT":
+                corners = tuple(round(float(value), 4) for value in words[1:5])
+                pins[pin]["shapes"].add((layer, corners))
+            elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    if "name" not in outline or not pins:
+        print(f"FAIL {path}: no macro or no pin read")
+        sys.exit(2)
+    return outline, pins, order
+
+
+lef, reference = sys.argv[1:3]
+outline, pins, order = read_macro(lef)
+ref_outline, ref_pins, ref_order = read_macro(reference)
+failed = 0
+
+# Outline
+for key in ("name", "SIZE", "ORIGIN"):
+    same = outline.get(key) == ref_outline.get(key)
+    print(f"{'PASS' if same else 'FAIL'} {key.lower():10s} {outline.get(key)} against {ref_outline.get(key)}")
+    failed += not same
+
+# Pin names
+missing = sorted(set(ref_pins) - set(pins))
+extra = sorted(set(pins) - set(ref_pins))
+same = not missing and not extra
+print(f"{'PASS' if same else 'FAIL'} pin names  {len(pins)} against {len(ref_pins)}, "
+      f"{len(missing)} missing, {len(extra)} extra {' '.join((missing + extra)[:5])}")
+failed += not same
+
+# Pin shapes
+moved = [name for name in ref_pins if name in pins and pins[name] != ref_pins[name]]
+print(f"{'PASS' if not moved else 'FAIL'} pin shapes {len(moved)} pins differ in direction, "
+      f"layer or shape {' '.join(moved[:5])}")
+failed += bool(moved)
+
+# Pin order as written
+same = [name for name in order if name in ref_pins] == [name for name in ref_order if name in pins]
+print(f"{'PASS' if same else 'FAIL'} pin order  {'as in the reference' if same else 'differs'}")
+failed += not same
+
+print(f"lef_pins: {failed} failed")
+sys.exit(1 if failed else 0)
