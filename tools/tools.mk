@@ -10,7 +10,13 @@ LAYPNR   := /usr/local/bin/laypnr
 EQCHECK  := eqcheck
 POPPY    := poppy
 OPENROAD := openroad
+# Threads are pinned, so that a run repeats exactly. The two layouts may
+# build side by side: base takes 8 of the 15 cores and the 1g25 grade 6.
+ifeq ($(VARIANT),1g25)
+THREADS  := 6
+else
 THREADS  := 8
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -28,11 +34,11 @@ endef
 # The flow's own synthesis is skipped: its netlist is copied in and its two
 # results are named to make as up to date.
 ORFS_WORK    = $(FLOW_BUILD)/orfs
-ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rxdf/base
-ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/rxdf/base
-ORFS_LOGS    = $(ORFS_WORK)/logs/asap7/rxdf/base
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rxdf/$(VARIANT)
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/rxdf/$(VARIANT)
+ORFS_LOGS    = $(ORFS_WORK)/logs/asap7/rxdf/$(VARIANT)
 ORFS_MAKE    = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+               DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
                FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
                -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
