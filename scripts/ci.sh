@@ -22,12 +22,15 @@ step() {
   fi
 }
 
-# Release 1.1: the patched sources against the same limits, beside the
-# other checks, since its bench mostly waits on one long compile
-step eco-source make eco-source
+# Release 1.1 and the 1.25 GHz grade: the patched sources against their own
+# limits, beside the other checks, since each bench mostly waits on one long
+# compile
+step eco-source make eco-source grade-design
 mkdir -p build/signoff
 signoff run signoff/rxdf_eco.toml --only lock,design,bench --out build/signoff/ci-eco > build/signoff/ci-eco.log 2>&1 &
 eco_function=$!
+signoff run signoff/rxdf_1g25.toml --only lock,design,bench --out build/signoff/ci-1g25 > build/signoff/ci-1g25.log 2>&1 &
+grade_function=$!
 
 # Function: lock, design, bench, mutants and coverage
 function_checks=lock,design,bench,mutants,coverage
@@ -43,16 +46,23 @@ step early signoff run signoff/rxdf.toml --early "$placed_def" --out build/signo
 # Placed design against the floorplan and scan targets
 step floorplan make check-floorplan
 
-echo "==== eco-function: signoff run signoff/rxdf_eco.toml --only lock,design,bench"
-if wait $eco_function; then
-  cat build/signoff/ci-eco.log
-  echo "==== eco-function: passed"
-  passed=$((passed + 1))
-else
-  cat build/signoff/ci-eco.log
-  echo "==== eco-function: failed"
-  failed=$((failed + 1))
-fi
+# Background checks, waited for in turn
+finish() {
+  local name=$1 job=$2 config=$3
+  echo "==== $name: signoff run signoff/$config.toml --only lock,design,bench"
+  if wait "$job"; then
+    cat "build/signoff/ci-$name.log"
+    echo "==== $name: passed"
+    passed=$((passed + 1))
+  else
+    cat "build/signoff/ci-$name.log"
+    echo "==== $name: failed"
+    failed=$((failed + 1))
+  fi
+}
+
+finish eco "$eco_function" rxdf_eco
+finish 1g25 "$grade_function" rxdf_1g25
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
