@@ -511,3 +511,255 @@ layout tool's extraction. Timed with the parasitics of sign-off's extraction
 instead, the block's figures at the compared ports moved by up to 5.7 ps
 (col_req hold at SS). Figures that rest on the register files' typical-only
 Liberty are estimates.
+
+6. Release 2.0, the 1.25 GHz grade
+==================================
+
+Release 2.0 is the 1.25 GHz speed grade of the block (*RXDF design plan*,
+section 13). It has release 1.1's function, synthesized again for clk_dsp at
+800 ps and laid out again in release 1.0's die. Its figures come from run
+grade-c, the kept layout of the grade (*Run record: the 1.25 GHz grade*),
+with the whole sign-off of signoff/rxdf_1g25.toml on that layout, and from
+the project's own checks and views on it. That sign-off passed.
+
+The grade is a drop-in for release 1.0. The die, the core, the position,
+layer and order of every pin and the supply pins of sections 1 and 3.1 are
+unchanged. Sign-off compared the ports, pins, pin order and outline of
+grade-c with release 1.0's final layout and found no change, and the signal
+wires again lie on M2 to M7 only. The resets of section 2.5, the bring-up
+order of release 1.1 in section 2.6 and the test mode of section 4.1 also
+apply as they stand. The sections below give what differs.
+
+6.1 Clocks
+----------
+
+clk_dsp and clk_cfg run faster and come from the same PLL as before, still
+1:2 and edge-aligned. clk_otn, the uncertainties and the 10 ns clocks of
+mode shift are those of section 2.1. The clocks of the grade are given below.
+
+=======  =========  ==========  =================
+Clock    Frequency  Period      Setup uncertainty
+=======  =========  ==========  =================
+clk_dsp  1.25 GHz   800 ps      25 ps
+clk_otn  1.0 GHz    1000 ps     30 ps
+clk_cfg  625 MHz    1600 ps     40 ps
+=======  =========  ==========  =================
+
+The hold uncertainty stays 8 ps. The supported clock ratio is unchanged, so
+clk_otn must stay between 0.6 and 16 times the frequency of clk_dsp. With
+clk_dsp at 1.25 GHz, clk_otn must therefore run at 750 MHz or faster. The
+testbench ran the grade at both ends of the range, once with clk_dsp at 16 ns
+and clk_otn at 1 ns, and once with clk_dsp at 0.8 ns and clk_otn at
+1.3333 ns (*RXDF verification*, section 4).
+
+6.2 Clock latency
+-----------------
+
+The clock report (``make check-clocks VARIANT=1g25``) of the layout of run
+grade-c measures each tree at SS as section 2.2 describes. Its figures are
+given below.
+
+=======  =====  =========  ==============  =========
+Clock    Sinks  Mean (ps)  Insertion (ps)  Skew (ps)
+=======  =====  =========  ==============  =========
+clk_dsp  5634   225.1      235.5           21.3
+clk_otn  5102   259.3      271.2           28.6
+clk_cfg  207    225.8      228.8           6.0
+=======  =====  =========  ==============  =========
+
+The write clocks of the ten register files keep their offset of -40 ps in
+clk_dsp, which was realized at -31.3 to -34.6 ps. No other pin carries an
+offset, and no port register does.
+
+Sign-off of run grade-c measures the arrival at every register from the
+clock pin, at each corner and with its own extraction. For each clock and
+corner it reports the port register that lies farthest from the mean over
+all registers of the clock, and that mean, which is the reference of the
+budgets. The minimum, mean and maximum over the port registers alone are not
+reported. The figures of mode func are listed below, and mode shift gives
+the same means. No port register lies more than 6.8 ps from the mean. The
+means are 16 to 18 ps lower than those of the clock report, which takes the
+late arrival.
+
+=======  ======  ==============  ======================  ==============  ==================
+Clock    Corner  Port registers  Farthest register (ps)  From mean (ps)  All registers (ps)
+=======  ======  ==============  ======================  ==============  ==================
+clk_dsp  SS      516             200.2                   -6.8            206.9
+clk_dsp  TT      516             152.5                   -6.4            158.9
+clk_dsp  FF      516             127.0                   -6.4            133.4
+clk_otn  SS      520             238.0                   -5.1            243.1
+clk_otn  TT      520             187.5                   -2.9            190.4
+clk_otn  FF      520             167.4                   +4.4            163.0
+clk_cfg  SS      72              207.1                   -2.3            209.4
+clk_cfg  TT      72              158.6                   +1.2            157.4
+clk_cfg  FF      72              131.3                   +2.3            129.0
+=======  ======  ==============  ======================  ==============  ==================
+
+6.3 Matching the decoder's tree
+-------------------------------
+
+The top balances its clk_dsp tree as section 2.3 describes, with the
+all-register mean of the grade in place of release 1.0's. The block's clk_dsp
+pin is therefore a sink with an insertion delay of 206.9 ps at SS and 133.4
+ps at FF (run grade-c), against 202.8 and 131.1 ps for release 1.0. A top
+that keeps release 1.0's balance loses the difference, 4.1 ps at SS and 2.3
+ps at FF, from the stream budget in one direction. The framer is balanced in
+the same way to 243.1 and 163.0 ps on clk_otn, and the control fabric to
+209.4 and 129.0 ps on clk_cfg.
+
+6.4 clk_cfg against clk_dsp
+---------------------------
+
+Inside the block clk_cfg is balanced to clk_dsp, at 209.4 against 206.9 ps
+mean at SS (run grade-c). ``make cfg-window VARIANT=1g25`` timed the final
+layout of grade-c at SS and at FF as section 2.4 describes, and its results
+are given below.
+
+=======  =======  =====  ======  =========  =================================
+From     To       Check  Corner  Slack      Endpoint
+=======  =======  =====  ======  =========  =================================
+clk_cfg  clk_dsp  setup  SS      +193.5 ps  u_compactor.u_fill_map.group_q[5]
+clk_cfg  clk_dsp  setup  FF      +454.9 ps  u_compactor.u_fill_map.group_q[5]
+clk_cfg  clk_dsp  hold   SS      +78.6 ps   u_dsp_events.irq_status_q[2]
+clk_cfg  clk_dsp  hold   FF      +23.8 ps   u_dsp_events.irq_status_q[2]
+clk_dsp  clk_cfg  setup  SS      +396.3 ps  u_regfile.rdata_q[13]
+clk_dsp  clk_cfg  setup  FF      +564.1 ps  u_regfile.rdata_q[0]
+clk_dsp  clk_cfg  hold   SS      +78.3 ps   u_regfile.rdata_q[29]
+clk_dsp  clk_cfg  hold   FF      +34.6 ps   u_regfile.rdata_q[29]
+=======  =======  =====  ======  =========  =================================
+
+The window is 78.6 ps early to 78.3 ps late at SS, and 23.8 ps early to
+34.6 ps late at FF, where hold binds in both directions. The window that
+binds is the intersection over the corners. The rising edge of clk_cfg at
+its pin must therefore lie between 23 ps before and 34 ps after that of
+clk_dsp at its pin, at every corner. Note that the late limit is 4 ps
+tighter than release 1.0's. The window comes on top of the uncertainties of
+section 6.1, and it was measured in mode func only.
+
+The same sessions gave +49.0 ps as the worst setup slack of all paths at SS
+and +9.9 ps as the worst hold slack at FF, against +58.0 and +9.8 ps in
+sign-off. The window of the grade was not timed with the parasitics of
+sign-off's extraction, so it rests on the parasitics of the views only. On
+release 1.0 that extraction moved the edges of the window at FF by 1.4 and
+0.3 ps.
+
+6.5 Port timing
+---------------
+
+The port budgets are absolute and stay as section 2.7 gives them, with 355
+ps on the decoder stream, 450 ps on the column port, 890 ps on AXI4-Lite and
+irq, and 4 ns on the scan ports in mode shift. The drivers, loads and
+registers next to the pins are also unchanged, and the same 32 AXI4-Lite
+inputs reach no cell. Inside the block the stream keeps 445 ps of the clk_dsp
+period instead of 533.8 ps, AXI4-Lite keeps 710 ps of the clk_cfg period
+instead of 887.6 ps, and the column port keeps 550 ps.
+
+The read-back of the views (``make check-views VARIANT=1g25``) times the
+block flat from the final database of grade-c with the budgets of the SDC
+view. The worst port slack of the block against the budgets is given below
+for each interface, in ps.
+
+==================  ======  ===========  ============  ==========  ===========
+Interface           Corner  Input setup  Output setup  Input hold  Output hold
+==================  ======  ===========  ============  ==========  ===========
+decoder stream      SS      +194.8       +234.5        +43.6       +119.6
+decoder stream      FF      +303.4       +310.7        +17.0       +59.5
+column port         SS      +331.1       +295.1        +65.6       +47.2
+column port         FF      +426.1       +400.3        +20.9       +21.9
+AXI4-Lite and irq   SS      +501.9       +486.2        +38.4       +84.4
+AXI4-Lite and irq   FF      +585.5       +580.5        +9.9        +47.0
+==================  ======  ===========  ============  ==========  ===========
+
+Every interface meets its budgets at both corners. The least margin is the
+input hold of AXI4-Lite at FF.
+
+6.6 Power and IR drop
+---------------------
+
+Sign-off of run grade-c computed the power on the testbench's sustained
+workload as section 3.2 describes, with all three clocks at the grade's
+periods. The run lasts 5,739 ns including reset and start-up. Power was
+computed at TT (0.7 V) with extracted parasitics, and is listed below beside
+that of release 1.0.
+
+==========================  ===========  ===========
+Group                       Release 2.0  Release 1.0
+                            (mW)         (mW)
+==========================  ===========  ===========
+register files (10)         62.9         59.5
+sequential cells            12.9         11.9
+combinational cells         13.8         12.9
+clock network               8.7          7.9
+total                       98.3         92.2
+leakage, within the above   1.4          1.4
+==========================  ===========  ===========
+
+Of the total, 81.3 mW is internal and 15.6 mW switching power. The grade
+draws 6.1 mW more than release 1.0, so about 140 mA flows into the block at
+0.7 V instead of about 132 mA.
+
+The same sign-off computed the block's own static drop at that power and
+0.7 V, with each net held at the supply along its 11 M8 straps, as section
+3.3 describes. The drop and what it leaves for the top, of the 2% (14 mV)
+that the specification allows, are given below.
+
+====  =========  ========  ========================  ======================
+Rail  Drop (mV)  Drop (%)  Worst point               Left for the top
+====  =========  ========  ========================  ======================
+VDD   10.36      1.48      bank 1, (185.7, 19.1) um  0.52% (3.6 mV at 0.7 V)
+VSS   9.88       1.41      bank 1, (185.7, 18.7) um  0.59% (4.1 mV at 0.7 V)
+====  =========  ========  ========================  ======================
+
+The worst points are those of release 1.0, whose drop was 9.80 mV (1.40%) on
+VDD and 9.34 mV (1.33%) on VSS. The top's share on VDD therefore shrinks from
+4.2 to 3.6 mV, and the rules of section 3.3 for the top's grid apply with
+the shares above.
+
+These power and drop figures are estimates. They rest on the register files'
+typical-only Liberty and were computed at TT only, not at SS or FF. Glitch
+power is not counted.
+
+6.7 Test and views
+------------------
+
+In mode shift the worst setup at SS is +616.8 ps, again on the bound of the
+configuration word from clk_cfg to clk_otn, which follows the clk_dsp period
+down to 800 ps. The worst hold at FF is +11.0 ps (run grade-c).
+
+The chains of grade-c are those of section 4.2, with the same clocks,
+lengths and data at scan_out, as the floorplan check and the chain map of
+the views report. Every flip-flop except the 126 synchronizer flops is on a
+chain. ``make check-scan VARIANT=1g25`` shifted a pattern through every chain
+of the final netlist of grade-c in the simulator, and all 16 chains shifted
+as expected. No test patterns were generated for the grade.
+
+``make views VARIANT=1g25`` writes the views of release 2.0 from the final
+database of grade-c into the folder ``1g25/views/1g25`` of the build, with
+the files of section 5.1. Their constraints and timing models carry the
+grade's periods, and the models are used at the top as section 5.3 describes.
+The late arc of s_axil_awready is pessimistic by 110.3 ps at SS, and the area
+attribute of the cell is 10,897 um2.
+
+``make check-views check-views-bad VARIANT=1g25`` read the views of grade-c
+back as section 5.4 describes. The results are summarized below. Every port
+of the top met its budget at both corners, and the bad case failed on 42
+items.
+
+======  ===============  ==================  =========================
+Corner  Figures matched  Largest difference  Port
+======  ===============  ==================  =========================
+SS      40 of 40         2.5 ps              s_axil_rready, setup
+FF      40 of 40         1.2 ps              s_axil_arready, c2q early
+======  ===============  ==================  =========================
+
+As in release 1.0, the GDS, the netlist and the shift-mode SDC were not read
+back, and the models rest on the layout tool's extraction. They were not
+timed with the parasitics of sign-off's extraction for the grade.
+
+``make check-lef VARIANT=1g25`` compares the grade's LEF with release 1.0's,
+which ``make views LAYOUT=base`` must have written first. The macro name,
+the size, every pin's direction, layers and shapes, and the pin order must
+be equal. In run release-2.0 it found the same name and size (291.06 by
+72.765 um), all 1,185 pins with the same shapes, and the same pin order,
+and ``make check-lef-bad`` failed on a LEF with one pin moved by 72 nm, as
+it must.

@@ -265,3 +265,55 @@ end of the otn reset does not tell them apart either.
 ``make test-sync`` runs on release 1.0's sources only. The reset runs and
 requests of the 1.1 bench were run with the simulator and the synchronizer
 model of tests/sync for seeds 1 and 2 outside the make targets, and passed.
+
+4. Release 2.0 grade
+====================
+
+Release 2.0 is release 1.1's function at clk_dsp 1.25 GHz and clk_cfg
+625 MHz (*RXDF design plan*, section 13). Its testbench is release 1.1's,
+locked and unchanged, and sign-off runs it at the grade's clocks with
+signoff/rxdf_1g25.toml. Every run but one gets +dsp_ns=0.8, so clk_cfg
+follows at 1.6 ns, and clk_otn keeps 1 ns. The two reset_ratio runs keep the
+ends of the supported ratio range against the grade's clk_dsp. The fast-otn
+run slows clk_dsp to 16 ns instead, and the slow-otn run slows clk_otn to
+1.3333 ns, as given below.
+
+=======================  =======  =========  =======  ===================
+Run                      clk_dsp  clk_otn    clk_cfg  clk_otn frequency
+=======================  =======  =========  =======  ===================
+reset_ratio, fast otn    16 ns    1 ns       32 ns    16 times clk_dsp
+reset_ratio, slow otn    0.8 ns   1.3333 ns  1.6 ns   0.6 times clk_dsp
+=======================  =======  =========  =======  ===================
+
+The sustained workload gives otuc4_frame_cycles 956 and input_stall_cycles 0
+at the grade's clocks. The whole sign-off of run grade-c measured the bench,
+coverage, mutants and netlist simulation of the grade, and its results are
+summarized below beside those of release 1.1.
+
++------------------------+------------------------------+------------------------------+
+| Figure                 | Release 2.0, run grade-c     | Release 1.1, run release-1.1 |
++========================+==============================+==============================+
+| bench, 12 runs         | all pass, 956 cycles, 0      | all pass, 956 cycles, 0      |
+|                        | stalls                       | stalls                       |
++------------------------+------------------------------+------------------------------+
+| coverage               | 99.6% lines (931 of 935),    | 99.6% lines, 99.5% branches  |
+|                        | 99.5% branches (387 of 389)  |                              |
++------------------------+------------------------------+------------------------------+
+| mutants                | 29 of 30, 17 of 20           | 29 of 30, 17 of 20           |
++------------------------+------------------------------+------------------------------+
+| netlist simulation     | 24 of 24 items               | 24 of 24 items               |
++------------------------+------------------------------+------------------------------+
+
+The netlist simulation ran all twelve runs on the synthesized and on the
+final netlist of grade-c. The four lines and two branches that no run
+reaches are in the descriptor tracker. The mutants were drawn in release
+1.1's patched sources, and sign-off also proved one mutant of the whole draw
+equivalent to the design. Mutants 15, 90, 92 and 103 survive, as in release
+1.1, for the reasons of section 2.
+
+``make xcheck`` ran on release 1.1's patched sources, the copy that ``make
+eco-source`` writes, which are also the grade's. No control output was
+unknown after reset. Its testbench fixes clk_dsp at 1.125 GHz, which a
+zero-delay four-state run does not depend on. ``make test-sync`` and the
+runs with the synchronizer model of section 3 were not repeated at the
+grade's clocks.

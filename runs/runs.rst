@@ -45,6 +45,12 @@ release-1.0            GDS           +119 ps    0      +9.6 ps     0            
 eco (a)                ECO           -          -      -           -             -           -           -
 eco (b)                GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,235       sign-off
 release-1.1            GDS           +119 ps    0      +9.6 ps     0             16 tracks   8,235       sign-off
+grade-a                GDS           +66 ps     0      +9.0 ps     0             23 tracks   8,226       sign-off
+grade-m6               GDS           -          -      -           0             16 tracks   -           -
+grade-b                GDS           +50 ps     0      +10.0 ps    0             8 tracks    8,179       flow
+wdata moves (3)        global route  -          -      -           -             see record  -           flow
+grade-c                GDS           +58 ps     0      +9.8 ps     0             16 tracks   8,237       sign-off
+release-2.0            GDS           +58 ps     0      +9.8 ps     0             16 tracks   8,237       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -73,3 +79,17 @@ whose overflow is release 1.0's, since its incremental route added none.
 Run release-1.1 is the clean-checkout build of both releases (*Release run
 release-1.1*), and its figures are those of the ECO layout. Release 1.0's
 figures in that run equal those of run release-1.0.
+
+The grade runs built the 1.25 GHz grade as the flow variant 1g25 (*Run
+record: the 1.25 GHz grade*), at clk_dsp 800 ps. Run grade-a sized its own
+outline and was timed by sign-off's slack, electrical and clock checks only.
+Run grade-m6 halved the M6 straps over the macro row, and its IR drop was
+judged by the flow's own analysis. Run grade-b, whose core was given 0.27 um
+off release 1.0's, was stopped before sign-off, and its figures are the
+clock step's estimate. The three write-data runs are global routes of
+grade-b's clock-tree database. Run grade-c is the grade's kept layout, whose
+three router violations left after the hold repair were cleared by the route
+fix stage, so DRC counts the end of that stage. Run release-2.0 is the
+clean-checkout build of all three releases (*Release run release-2.0*), and
+its figures are those of the grade. Releases 1.0 and 1.1 gave the figures of
+runs release-1.0 and release-1.1 again.

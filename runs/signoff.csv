@@ -14,6 +14,21 @@ rxdf,setup_slack_ns,0.119026
 rxdf,synth_cells,44096
 rxdf,timed_endpoints,46384
 rxdf,wire_length_um,523848
+rxdf_1g25,bench_input_stall_cycles,0
+rxdf_1g25,bench_otuc4_frame_cycles,956
+rxdf_1g25,cell_area_um2,8236.85
+rxdf_1g25,core_area_um2,19587.2
+rxdf_1g25,die_area_um2,21179
+rxdf_1g25,excepted_endpoints,608
+rxdf_1g25,exceptions,14
+rxdf_1g25,hold_slack_ns,0.009752
+rxdf_1g25,max_delays_ns,0.8
+rxdf_1g25,period_ns,0.8
+rxdf_1g25,power_mw,98.3087
+rxdf_1g25,setup_slack_ns,0.058033
+rxdf_1g25,synth_cells,44313
+rxdf_1g25,timed_endpoints,46384
+rxdf_1g25,wire_length_um,534108
 rxdf_eco,bench_input_stall_cycles,0
 rxdf_eco,bench_otuc4_frame_cycles,956
 rxdf_eco,cell_area_um2,8235.25
