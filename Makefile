@@ -7,12 +7,16 @@ EMPTY       :=
 SPACE       := $(EMPTY) $(EMPTY)
 COMMA       := ,
 
-# Layout variant: base builds releases 1.0 and 1.1 from rtl/, and 1g25 the
-# 1.25 GHz grade of release 2.0 from release 1.1's patched sources, in a build
-# folder of its own. The constraints read the grade from RXDF_GRADE.
+# Layout variant: base builds releases 1.0 and 1.1 from rtl/, 1g25 the
+# 1.25 GHz grade of release 2.0 from release 1.1's patched sources, and
+# 1g25lp release 2.1 from those sources with the clock gating patch on top,
+# each in a build folder of its own. The constraints read the grade from
+# RXDF_GRADE.
 VARIANT     ?= base
 ECO_BUILD   := $(abspath build/eco)
 ECO_SOURCE  := build/eco/source
+POWER_BUILD := $(abspath build/power)
+POWER_SOURCE := build/power/source
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 RTL_ORDER   := $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 ifeq ($(VARIANT),base)
@@ -24,8 +28,13 @@ FLOW_BUILD  := $(abspath build/1g25)
 RTL_FILES   ?= $(addprefix $(ECO_SOURCE)/,$(RTL_ORDER))
 SOURCE_KEY  := $(ECO_BUILD)/design.json
 export RXDF_GRADE := 1g25
+else ifeq ($(VARIANT),1g25lp)
+FLOW_BUILD  := $(abspath build/1g25lp)
+RTL_FILES   ?= $(addprefix $(POWER_SOURCE)/,$(RTL_ORDER))
+SOURCE_KEY  := $(POWER_BUILD)/design.json
+export RXDF_GRADE := 1g25
 else
-$(error VARIANT must be base or 1g25)
+$(error VARIANT must be base, 1g25 or 1g25lp)
 endif
 FLOW_SDC    ?= constraints/rxdf.sdc
 OFFSETS_SDC := constraints/offsets.sdc
@@ -37,7 +46,7 @@ SYNTH_DIR   := $(FLOW_BUILD)/synth
 GROUTE_DIR  := $(FLOW_BUILD)/groute
 PLACED_DB   := $(ORFS_RESULTS)/3_place.odb
 PLACED_DEF  := $(FLOW_BUILD)/rxdf_placed.def
-IMAGE_NAME  := $(if $(filter 1g25,$(VARIANT)),rxdf_1g25,rxdf)
+IMAGE_NAME  := $(if $(filter base,$(VARIANT)),rxdf,rxdf_$(VARIANT))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -52,9 +61,9 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl flow/route_fix.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source grade-design check-lef check-lef-bad eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source power-source grade-design check-lef check-lef-bad eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
-        check-cells-bad check-scan check-scan-bad census census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
+        check-cells-bad check-scan check-scan-bad census census-bad power-census power-census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
 
 # ----------------------------------------------------------------------------
@@ -212,13 +221,34 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/source.key
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $@
 
-# The grade's design file is release 1.1's, with the grade's clocks in its
-# clocks and bench runs.
-GRADE_DESIGN := build/1g25/design.json
+# Release 2.1's sources are release 1.1's with the patches of power/ applied
+# after those of eco/, in a copy of their own.
+POWER_PATCHES := $(sort $(wildcard power/*.patch))
 
-grade-design: $(GRADE_DESIGN)
+$(POWER_BUILD)/source.key: $(ECO_BUILD)/design.json FORCE
+	@$(call update_key,$@,$< $(POWER_PATCHES))
+
+power-source: $(POWER_BUILD)/design.json
+
+$(POWER_BUILD)/design.json: $(POWER_BUILD)/source.key
+	rm -rf $(POWER_SOURCE) && mkdir -p $(POWER_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(POWER_SOURCE)
+	for patch in $(POWER_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(POWER_SOURCE) < $$patch || exit 1; done
+	sed -e 's#"\(rtl\|tb\)/#"$(POWER_SOURCE)/\1/#' $(POWER_SOURCE)/design.json > $@
+
+# A grade's design file is that of the release it builds on, with the
+# grade's clocks in its clocks and bench runs: release 1.1's for release 2.0,
+# and the clock gating sources' for release 2.1.
+GRADE_DESIGN := build/1g25/design.json
+POWER_DESIGN := build/1g25lp/design.json
+
+grade-design: $(GRADE_DESIGN) $(POWER_DESIGN)
 
 $(GRADE_DESIGN): $(ECO_BUILD)/design.json scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $< $@
+
+$(POWER_DESIGN): $(POWER_BUILD)/design.json scripts/grade_design.py
 	mkdir -p $(dir $@)
 	python3 scripts/grade_design.py $< $@
 
@@ -277,8 +307,8 @@ layout-image: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # The views and the checks below read release 1.1's ECO layout, or release
 # 1.0's with LAYOUT=base. Both share the placement and the scan chains.
-ifeq ($(VARIANT),1g25)
-LAYOUT         := 1g25
+ifneq ($(filter 1g25 1g25lp,$(VARIANT)),)
+LAYOUT         := $(VARIANT)
 else
 LAYOUT         ?= eco
 endif

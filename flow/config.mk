@@ -50,7 +50,7 @@ export CORE_MARGIN          = 2.16
 export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/floorplan.tcl
 # The 1.25 GHz grade drops into release 1.0's die slot, so it takes release
 # 1.0's die and core as they are rather than sizing them from its own netlist.
-ifeq ($(FLOW_VARIANT),1g25)
+ifneq ($(filter 1g25 1g25lp,$(FLOW_VARIANT)),)
 export FROZEN_DIE_AREA      = 0 0 291.060 72.765
 export FROZEN_CORE_AREA     = 2.160 2.160 288.900 70.470
 endif
