@@ -10,9 +10,9 @@ LAYPNR   := /usr/local/bin/laypnr
 EQCHECK  := eqcheck
 POPPY    := poppy
 OPENROAD := openroad
-# Threads are pinned, so that a run repeats exactly. The two layouts may
-# build side by side: base takes 8 of the 15 cores and the 1g25 grade 6.
-ifeq ($(VARIANT),1g25)
+# Threads are pinned, so that a run repeats exactly. The layouts may build
+# side by side: base takes 8 of the 15 cores and the two grades 6 each.
+ifneq ($(filter 1g25 1g25lp,$(VARIANT)),)
 THREADS  := 6
 else
 THREADS  := 8
