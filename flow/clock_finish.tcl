@@ -124,7 +124,7 @@ foreach entry $offsets {
   set branch [clock_buffer $branch_master "clock_branch_$index" $source [list $x $y]]
   set net [[$branch findITerm Y] getNet]
   foreach pin $pins {
-    set iterm [pin_iterm $pin]
+    set iterm [pin_iterm [branch_sink_pin $pin]]
     set old [$iterm getNet]
     if { $old != "NULL" } {
       $iterm disconnect

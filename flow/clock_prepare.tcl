@@ -30,8 +30,13 @@ if { [string first set_clock_latency $text] >= 0 } {
 # Left on their nets, the ten macros would get a tree of their own, clocked
 # far from their registers. Their clock pins are taken off here and hung on the
 # register trees once these are built, each at its planned offset or, with
-# none planned, at the mean latency of its clock.
+# none planned, at the mean latency of its clock. A macro pin behind a clock
+# gate of its own stays on the gate, and the gate's clock pin is taken off in
+# its place. The x1 gate of the RTL takes about 150 ps at SS to drive the
+# macro's 25 fF clock pin, so it is sized up first.
 set ::released_clock_pins {}
+set ::clock_gate_of [dict create]
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -46,12 +51,19 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set pin_name [get_full_name $pin]
+    set gate [clock_gate_driver $net]
+    if { $gate != "" } {
+      $gate swapMaster $gate_master
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      dict set ::clock_gate_of $pin_name "[$gate getName]/CLK"
+    }
     set source [clock_source_net $net]
     lappend ::released_clock_pins [list $pin_name [$source getName]]
     $iterm disconnect
   }
 }
-puts "Clock tree: [llength $::released_clock_pins] macro clock pins released"
+puts "Clock tree: [llength $::released_clock_pins] macro clock pins released, [dict size $::clock_gate_of] of them at their clock gates"
 
 # ----------------------------------------------------------------------------
 # Port buffers

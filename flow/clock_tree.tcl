@@ -75,6 +75,25 @@ proc clock_source_net { net } {
   return $net
 }
 
+# Clock gate that drives a net alone, or none
+proc clock_gate_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Pin that an offset branch drives for an offset pin: the pin itself, or the
+# clock pin of the gate that clocks it alone
+proc branch_sink_pin { pin_name } {
+  if { [info exists ::clock_gate_of] && [dict exists $::clock_gate_of $pin_name] } {
+    return [dict get $::clock_gate_of $pin_name]
+  }
+  return $pin_name
+}
+
 # Nets buffered from a source net, with the same polarity, as {net depth}
 proc clock_tree_nets { source } {
   set found {}

@@ -39,7 +39,11 @@ proc branch_of { pin_name } {
     if { [regexp {^clock_branch_[0-9]+$} [$driver getName]] } {
       return $driver
     }
-    set net [[$driver findITerm A] getNet]
+    set input [$driver findITerm A]
+    if { $input == "NULL" } {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
   }
   return ""
 }

@@ -85,13 +85,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_BUFFERS     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_SL
+export MACRO_CLOCK_GATE       = ICGx5_ASAP7_75t_L
+export CLOCK_SINK_ARGS        =
+# Release 2.1 builds its trees of LVT cells, whose internal energy is 15 to
+# 25% below that of the same SLVT cells, and drives the register clusters
+# with smaller cells. A cluster of 24 registers loads a leaf with about 20 fF,
+# for which the x12 and x16 buffers of the other releases are oversized.
+ifeq ($(FLOW_VARIANT),1g25lp)
+export CLOCK_TREE_BUFFERS     = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
+export CLOCK_SINK_ARGS        = -sink_clustering_buffer {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+endif
 # The port buffers give the inputs about 30 ps of their hold at FF, since the
 # budgets allow the neighbours no hold time of their own.
 export PORT_BUFFER            = HB4xp67_ASAP7_75t_L
 export EXTRACTION_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 export CTS_ARGS               = -buf_list {$(CLOCK_TREE_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER) \
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-                                -apply_ndr none $(CLOCK_SKEW_ARGS)
+                                -apply_ndr none $(CLOCK_SINK_ARGS) $(CLOCK_SKEW_ARGS)
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
