@@ -314,3 +314,50 @@ check or script that shows the case on the grade's layout.
 |     |          | that reuses them carries the difference   |                                           |                                           |
 |     |          | into the stream budget and the 1:2 hold.  |                                           |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+
+6. Release 2.1 power recovery
+=============================
+
+Section 14 of the plan, the power recovery of the grade, and the clock
+gating patch were reviewed before the layout that was kept, by a reviewer
+who got the requirements, the plan and the change request. The reviewer
+recomputed the savings from release 2.0's instance report and activity
+(28.25 mW in the register files, about 2.1 mW in the clock trees and 0.6 mW
+in the tracker), estimated the setup of every new gate enable at 800 ps and
+1000 ps (at least +110 ps), and worked through the one-cycle read decision,
+the write offset through the new gates, scan shift and capture, hold at FF
+and the function of each gated group. The read gates take registered
+enables, the decision still takes one cycle, every gated group is exactly
+equivalent, and shift mode clocks the register files as release 2.0 did.
+The findings are listed below.
+
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| ID  | Severity | Failing case                              | Fix                                       | Cover                                     |
++=====+==========+===========================================+===========================================+===========================================+
+| P1  | serious  | The RTL's ICGx1 gate takes 147.5 ps at SS | The layout sizes the 20 register file     | run power-a shows the case (gates         |
+|     |          | to drive the register file's 25 fF clock  | gates to ICGx5 before the clock tree is   | 145.8 ps ahead of their pins, clk_dsp     |
+|     |          | pin, with a 302 ps slew against the       | built (53 ps, 67 ps slew), and section    | registers at 387 ps); make check-clocks   |
+|     |          | macro's 227 ps limit. Holding the -40 ps  | 14.3 gives the gate's real delay. The     | on run power-b and the kept layout        |
+|     |          | write offset would then need clk_dsp      | gate's clock pin lands about 95 ps early. | (insertion, offsets); sign-off slew at    |
+|     |          | registers at about 331 to 346 ps, and     |                                           | SS; sign-off equivalence and gate         |
+|     |          | insertion of 360 to 390 ps.               |                                           | simulation on the final netlist           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| P2  | minor    | The workload's start and drain leave the  | Section 14.2 and the integration notes    | power census of the kept layout (enable   |
+|     |          | banks idle for 2,871 of 7,173 clk_dsp     | give the enable duties and the saving at  | duties)                                   |
+|     |          | cycles, so the enables are high 60% and   | the line rate beside the figure.          |                                           |
+|     |          | 75% against about 66% and 82% at the      |                                           |                                           |
+|     |          | OTUC4 line rate. About 3.1 mW of the      |                                           |                                           |
+|     |          | 28.3 mW saving comes from those idle      |                                           |                                           |
+|     |          | stretches.                                |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| P3  | minor    | The register files still qualify every    | The power census checks each gated clock  | make power-census on the kept layout;     |
+|     |          | access with their own enables, so a gate  | pin's toggle rate against its enable's    | make power-census-bad (a gate stuck open) |
+|     |          | stuck open behaves as release 2.0 did.    | duty, within 2%.                          |                                           |
+|     |          | No bench run, gate simulation or mutant   |                                           |                                           |
+|     |          | sees it, and it costs 1.3 to 3.4 mW.      |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| P4  | minor    | Section 14.1 gave TT by group only, and   | Section 14.1 gives the census by class,   | make power-census on run release-2.0      |
+|     |          | 14.2 named frame_load as the start of     | by VT, at SS and FF and the leakage at    |                                           |
+|     |          | release 2.0's worst path, which is the    | 100 C; 14.2 takes the descriptor gate's   |                                           |
+|     |          | length_q adder loop (+58.0 ps).           | enable (+157.9 ps) as the basis.          |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+

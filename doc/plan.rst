@@ -752,3 +752,141 @@ setup at SS, on the tracker's length count, and +9.8 ps of hold at FF, on
 the AXI4-Lite ready inputs. The write-clock offset was realized at -31.3 to
 -34.6 ps, within 20 ps of its plan, and hold-fix cells take 2.98% of the
 standard-cell area.
+
+14. Power recovery of the 1.25 GHz grade
+========================================
+
+Release 2.1 is release 2.0 at lower power: the same function, clocks,
+limits, die, pins and pin order, at most 80.0 mW in all and 33.6 mW in the
+standard cells on release 2.0's sustained workload (bench run
+test=workload at clk_dsp 800 ps, whole run, mode func, TT, extracted). The
+sources are release 1.1's with power/clock_gating.patch applied after
+eco/col_enable_reset.patch, and the layout is flow variant ``1g25lp``, which
+keeps release 2.0's floorplan, power grid and frozen outline.
+
+14.1 Where release 2.0's power goes
+-----------------------------------
+
+Sign-off's power check of run release-2.0 gives 98.31 mW at TT. The
+project's power census (make power-census) reads that run's layout,
+parasitics, activity and instance table, and splits the power by class as
+the table shows. Its TT total, 98.314 mW, is sign-off's within 0.01%.
+
++-------------------------------+--------+----------+
+| Class                         | Cells  | TT power |
++===============================+========+==========+
+| register files                | 10     | 62.91 mW |
++-------------------------------+--------+----------+
+| combinational logic           | 35,654 | 13.09 mW |
++-------------------------------+--------+----------+
+| flops behind a clock gate     | 9,367  | 10.29 mW |
++-------------------------------+--------+----------+
+| clock tree buffers            | 1,070  | 8.47 mW  |
++-------------------------------+--------+----------+
+| flops clocked every cycle     | 1,440  | 2.44 mW  |
++-------------------------------+--------+----------+
+| hold buffers                  | 2,435  | 0.54 mW  |
++-------------------------------+--------+----------+
+| clock gates                   | 149    | 0.24 mW  |
++-------------------------------+--------+----------+
+| port buffers and synchronizers| 684    | 0.34 mW  |
++-------------------------------+--------+----------+
+
+The standard cells take 35.40 mW, of which the 1,611 SLVT cells take
+8.71 mW and the 49,188 LVT cells 26.69 mW. From the same activity the census
+gives 93.65 mW at SS (standard cells 30.76 mW) and 109.29 mW at FF (46.35
+mW). Leakage at SS (100 C) is 1.08 mW in the standard cells and 1.29 mW in
+the register files. The register files have a typical Liberty only, which
+stands in at every corner, so their share is the same estimate at all three.
+
+The register files' Liberty charges about 2.7 pJ for each clock cycle at
+each clock pin, whatever the port's enable. A bank's write port therefore
+draws 3.36 mW at 1.25 GHz and its read port 2.69 mW at 1.0 GHz, and a queue
+macro the same, although its enables are high in 0.1% of the run. The bank
+write enables are high 60.0% of the workload and the read enables 75.0%.
+
+Most register groups are already behind the clock gates of section 9. The
+clock tree's largest share is the 871 buffers behind those gates (5.45 mW),
+each gate driving its own tree from a BUFx24 SLVT root. Of the flops clocked
+every cycle, the column output register (541 flops, 1.06 mW) changes in 41%
+of the cycles, and the tracker's divider and pending descriptor (about 300
+flops, 0.47 mW) change in 0.2% of them.
+
+14.2 Causes and planned fixes
+-----------------------------
+
+The causes are ranked by their expected saving at TT on the workload.
+
++---+-------------------------------------+-----------+------------------------------------------+-------------------------------+
+| # | Fix                                 | Expected  | Timing cost                              | Checked by                    |
++===+=====================================+===========+==========================================+===============================+
+| 1 | each register file clock gated by   | -28.3 mW  | enable to gate setup on an early clock:  | sign-off timing (clock gating |
+|   | its port enable (20 gates)          | macros    | write enables from the buffer write and  | checks), check-clocks at the  |
+|   |                                     |           | queue registers, read enables from the   | macro pins, bench and gate    |
+|   |                                     |           | registered read decision                 | simulation, power             |
++---+-------------------------------------+-----------+------------------------------------------+-------------------------------+
+| 2 | clock trees of LVT cells, clusters  | -2 mW     | insertion delay grows by about 15%       | check-clocks (insertion, skew,|
+|   | driven by x4 to x8 buffers          | cells     | (clk_otn 271 ps in release 2.0)          | offsets), sign-off timing     |
++---+-------------------------------------+-----------+------------------------------------------+-------------------------------+
+| 3 | tracker divider and pending         | -0.6 mW   | frame_load now also reaches a gate       | sign-off timing, bench,       |
+|   | descriptor behind two clock gates   | cells     | enable; it reaches the existing          | mutants, equivalence          |
+|   |                                     |           | descriptor gate with +157.9 ps           |                               |
++---+-------------------------------------+-----------+------------------------------------------+-------------------------------+
+| 4 | sizing that repair left larger than | reserve   | spends setup slack that routing may need | sign-off timing               |
+|   | the slack needs                     |           |                                          |                               |
++---+-------------------------------------+-----------+------------------------------------------+-------------------------------+
+
+Fix 1 takes the register files from 62.9 to about 34.7 mW, so the block
+total is met by it alone. Part of that saving comes from the workload's
+start and drain, in which the banks idle: at the OTUC4 line rate the bank
+enables would be high about 66% (write) and 82% (read) of the time, and the
+banks would save 13.0 mW instead of 16.2 mW. The standard-cell limit (33.6 mW against 35.40 mW)
+needs fixes 2 and 3. The column output register is not gated, since its
+load enable is high in most cycles. The removal stages, merge and input
+slice are gated already.
+
+14.3 Gated register file clocks
+-------------------------------
+
+Each bank and queue wrapper holds two clock gates of the section 9 wrapper,
+one on each port clock, enabled by that port's enable. The enables still
+reach the register file pins, so a port behaves exactly as before whenever
+its clock runs. The write enables are buffer_wen and queue_wen of the buffer
+write, the read enables buffer_ren_q and queue_ren_q of the fill loop. The
+read decision still takes one clk_otn cycle: its result is buffer_ren_q, and
+the gate sees that register's output.
+
+The write-clock offset of -40 ps stays planned at the register file pins.
+Each gate stands next to its macro pin, and the flow builds the offset
+branch to the gate's clock pin, so that the pin lands on its plan with the
+gate's delay included. The RTL's x1 gate would take about 150 ps at SS to
+drive the macro's 25 fF clock pin, with a 302 ps slew over the macro's
+227 ps limit, so the layout sizes these 20 gates to ICGx5 before the clock
+tree is built (about 53 ps). The gate's clock pin is then about 95 ps
+early, within 150 ps of the tree latency. Each enable is checked against
+that early clock. The read clocks keep their branch at the mean latency.
+
+The test enable of every gate is scan_en, as for the other gates. During
+shift the register file clocks run, as in release 2.0, and in capture they
+follow the enables. The chains do not change.
+
+The register files' Liberty has no enable condition on its clock power. A
+real memory gates part of its clock power inside, so external gating saves
+more in this model than it may in silicon.
+
+14.4 Hold
+---------
+
+A gate whose clock is early gains hold on its enable. The macro write
+inputs keep their offset and hence their hold. The new clock trees are
+rebuilt and repaired as in release 2.0, with hold-fix under 8% and hold at
+SS and FF closed by the same repair.
+
+14.5 Targets
+------------
+
+Every limit of release 2.0 holds: insertion at most 350 ps, skew at most
+80 ps, offsets within 20 ps of plan and 150 ps of the tree latency,
+hold-fix under 8%, SLVT at most 35%, scan shift, both modes, setup at SS,
+hold at SS and FF. A goal that three different, well-founded attempts miss
+stays in tb/pending with its best figure and what limits it.
