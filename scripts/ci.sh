@@ -22,15 +22,17 @@ step() {
   fi
 }
 
-# Release 1.1 and the 1.25 GHz grade: the patched sources against their own
-# limits, beside the other checks, since each bench mostly waits on one long
-# compile
+# Release 1.1 and the two releases of the 1.25 GHz grade: the patched
+# sources against their own limits, beside the other checks, since each bench
+# mostly waits on one long compile
 step eco-source make eco-source grade-design
 mkdir -p build/signoff
 signoff run signoff/rxdf_eco.toml --only lock,design,bench --out build/signoff/ci-eco > build/signoff/ci-eco.log 2>&1 &
 eco_function=$!
 signoff run signoff/rxdf_1g25.toml --only lock,design,bench --out build/signoff/ci-1g25 > build/signoff/ci-1g25.log 2>&1 &
 grade_function=$!
+signoff run signoff/rxdf_1g25lp.toml --only lock,design,bench --out build/signoff/ci-1g25lp > build/signoff/ci-1g25lp.log 2>&1 &
+power_function=$!
 
 # Function: lock, design, bench, mutants and coverage
 function_checks=lock,design,bench,mutants,coverage
@@ -63,6 +65,7 @@ finish() {
 
 finish eco "$eco_function" rxdf_eco
 finish 1g25 "$grade_function" rxdf_1g25
+finish 1g25lp "$power_function" rxdf_1g25lp
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
