@@ -525,6 +525,40 @@ census-bad:
 	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "layout_census passed $$case"; exit 1; fi; \
 	  echo "layout_census failed on $$case, as it must"; done
 
+# Power by group, VT and enable, from a sign-off run's layout, parasitics,
+# activity and instance table, at TT against sign-off's figure and at SS and
+# FF from the same activity, and each gated register file clock against its
+# enable. The bad cases cut the activity short, spoil a line of the table and
+# run one register file clock ungated; the last needs a run of release 2.1.
+POWER_RUN    ?= build/signoff/1g25
+POWER_LEFS   := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+power_libs    = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+# $(1) corner, $(2) activity, $(3) instance table, $(4) output table
+power_census  = $(call run_layout_script,scripts/power_census.tcl,RXDF_GRADE=1g25 POWER_CORNER=$(1) \
+                POWER_LIBS="$(call power_libs,$(1))" POWER_DESIGN=$(POWER_RUN)/layout/final.def POWER_LEF="$(POWER_LEFS)" \
+                POWER_SDC=constraints/func.sdc POWER_ACTIVITY=$(2) POWER_INSTANCES=$(3) \
+                POWER_SPEF=$(POWER_RUN)/parasitics/$(1).spef POWER_TABLE=$(4))
+
+power-census:
+	@status=0; for corner in TT SS FF; do \
+	  $(call power_census,$${corner},$(POWER_RUN)/activity/activity.tcl,$(POWER_RUN)/power/instances.tsv,$(POWER_RUN)/census_$${corner}.txt) \
+	    > $(POWER_RUN)/census_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) power census" $(POWER_RUN)/census_$$corner.log; done; exit $$status
+
+power-census-bad:
+	@for case in activity instances gate; do \
+	  activity=$(POWER_RUN)/activity/activity.tcl; table=$(POWER_RUN)/power/instances.tsv; \
+	  if [ $$case = activity ]; then activity=tests/cases/power_bad/activity_short.tcl; \
+	  elif [ $$case = instances ]; then table=tests/cases/power_bad/instances_bad.tsv; \
+	  else activity="$$activity tests/cases/power_bad/activity_gate_open.tcl"; fi; \
+	  if $(call power_census,TT,"$$activity",$$table,$(POWER_RUN)/census_bad.txt) > $(POWER_RUN)/census_bad.log 2>&1; then \
+	    echo "power_census passed a bad $$case file"; exit 1; fi; \
+	  grep -E "^FAIL power census" $(POWER_RUN)/census_bad.log; \
+	  echo "power_census failed on the bad $$case file, as it must"; done
+
 check-vt: $(LAYOUT_DEF)
 	$(call run_layout_script,scripts/vt_share.tcl,LAYOUT_DESIGN=$(LAYOUT_DB))
 
