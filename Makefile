@@ -398,44 +398,58 @@ check-lef-bad: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The patched sources are made first. The two independent layouts, release
-# 1.0 with its ECO and the 1.25 GHz grade, then build side by side, each at
-# its own pinned thread count, since only the grade's build reads those
-# sources.
-# The project's own checks run next, on each of the three layouts, since
+# The patched sources are made first. The independent layouts then build
+# side by side at their pinned thread counts: release 1.0 with its ECO in one
+# lane, and the two grades, which read the patched sources, one after the
+# other in the second.
+# The project's own checks run next, on each of the four layouts, since
 # sign-off copies a layout at its start but reads the netlists and the GDS
-# later on. The four-state checks of release 1.1 and of the grade run on the
-# patched sources. Every check runs, and any failure fails the target.
+# later on. The four-state checks of release 1.1 and of the grades run on
+# their patched sources. Every check runs, and any failure fails the target.
+# The four sign-off runs go in two lanes side by side, each run at a pinned
+# share of the cores and with its own folder.
 # RECORD=--record renews the figures of runs/signoff.csv; without it sign-off
 # holds every release to them.
-OWN_CHECKS := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
-RECORD     ?=
+OWN_CHECKS    := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
+RECORD        ?=
+SIGNOFF_CORES := 7
 
-.PHONY: layouts-base layouts-1g25
+.PHONY: layouts-base layouts-grades
 # Each layout builds serially inside, since the flow's stages share files.
 layouts-base:
 	$(MAKE) --no-print-directory -j1 VARIANT=base $(FINAL_GDS) $(ECO_GDS) $(ECO_NETLIST)
 
-layouts-1g25:
+layouts-grades:
 	$(MAKE) --no-print-directory -j1 VARIANT=1g25 gds grade-design
+	$(MAKE) --no-print-directory -j1 VARIANT=1g25lp gds
+
+# $(1) configuration, $(2) run folder; the exit status goes beside the log
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff/$(2) \
+              > build/signoff/$(2).log 2>&1; echo $$? > build/signoff/$(2).status
 
 signoff:
-	$(MAKE) --no-print-directory VARIANT=base eco-source
-	$(MAKE) --no-print-directory -j2 layouts-base layouts-1g25
+	$(MAKE) --no-print-directory VARIANT=base eco-source power-source
+	$(MAKE) --no-print-directory -j2 layouts-base layouts-grades
 	@status=0; \
-	for layout in base eco 1g25; do \
+	for layout in base eco 1g25 1g25lp; do \
 	  settings="VARIANT=base LAYOUT=$$layout XCHECK_SOURCE=."; \
 	  if [ $$layout = eco ]; then settings="VARIANT=base LAYOUT=eco XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
 	  if [ $$layout = 1g25 ]; then settings="VARIANT=1g25 XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
+	  if [ $$layout = 1g25lp ]; then settings="VARIANT=1g25lp XCHECK_SOURCE=$(POWER_SOURCE)"; fi; \
 	  for check in $(OWN_CHECKS); do \
 	    echo "==== $$check ($$layout)"; \
 	    if $(MAKE) --no-print-directory $$check $$settings; then echo "==== $$check ($$layout): passed"; \
 	    else echo "==== $$check ($$layout): failed"; status=1; fi; \
 	  done; \
 	done; \
-	signoff run signoff/rxdf.toml $(RECORD) --out build/signoff/full || status=1; \
-	signoff run signoff/rxdf_eco.toml $(RECORD) --out build/signoff/eco || status=1; \
-	signoff run signoff/rxdf_1g25.toml $(RECORD) --out build/signoff/1g25 || status=1; \
+	mkdir -p build/signoff; \
+	( $(call signoff_run,rxdf,full); $(call signoff_run,rxdf_1g25,1g25) ) & \
+	( $(call signoff_run,rxdf_eco,eco); $(call signoff_run,rxdf_1g25lp,1g25lp) ) & \
+	wait; \
+	for run in full eco 1g25 1g25lp; do \
+	  echo "==== signoff ($$run)"; tail -n 45 build/signoff/$$run.log; \
+	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
