@@ -29,6 +29,22 @@ rxdf_1g25,setup_slack_ns,0.058033
 rxdf_1g25,synth_cells,44313
 rxdf_1g25,timed_endpoints,46384
 rxdf_1g25,wire_length_um,534108
+rxdf_1g25lp,bench_input_stall_cycles,0
+rxdf_1g25lp,bench_otuc4_frame_cycles,956
+rxdf_1g25lp,cell_area_um2,8228.97
+rxdf_1g25lp,cell_power_mw,32.2231
+rxdf_1g25lp,core_area_um2,19587.2
+rxdf_1g25lp,die_area_um2,21179
+rxdf_1g25lp,excepted_endpoints,608
+rxdf_1g25lp,exceptions,14
+rxdf_1g25lp,hold_slack_ns,0.009634
+rxdf_1g25lp,max_delays_ns,0.8
+rxdf_1g25lp,period_ns,0.8
+rxdf_1g25lp,power_mw,66.8839
+rxdf_1g25lp,setup_slack_ns,0.068197
+rxdf_1g25lp,synth_cells,44358
+rxdf_1g25lp,timed_endpoints,46428
+rxdf_1g25lp,wire_length_um,522725
 rxdf_eco,bench_input_stall_cycles,0
 rxdf_eco,bench_otuc4_frame_cycles,956
 rxdf_eco,cell_area_um2,8235.25
