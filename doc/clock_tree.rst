@@ -159,3 +159,37 @@ its stages are listed below (arrival at each stage's output, in ps).
 Sign-off times the same layout with its own extraction and takes the mean
 arrival at the port registers (*RXDF integration notes*, section 2), so its
 clock arrivals differ from these by up to about 25 ps.
+
+7. Release 2.1
+==============
+
+Release 2.1 builds the same trees of LVT cells, with BUFx12f and BUFx16f in
+the tree, BUFx16f at the roots and BUFx4f to BUFx8 at the register
+clusters, to save the SLVT cells' internal energy. Each register file clock
+pin is driven by a clock gate of its own, which the flow sizes to ICGx5 and
+places beside the pin. The gate's clock pin, not the macro pin, is taken off
+the tree and hung on the pin's branch, so each offset is measured and
+trimmed at the register file pin with the gate's 53 ps included. The write
+branch then reaches its plan only with two BUFx2 ahead of the clk_dsp
+registers, and clk_cfg's chain follows them. The clock report of run
+power-b gives insertion delays of 296.3 ps (clk_dsp), 311.3 ps (clk_otn)
+and 278.2 ps (clk_cfg), skews of 28.2, 32.5 and 3.7 ps, and the ten write
+offsets at -39.8 to -41.3 ps. The latest clk_otn sink is again a rebuilder
+register behind its clock gate:
+
+::
+
+   Latest sink of clk_otn: u_rebuilder.gen_lane[0].gen_half[1].gen_word[2].group_q[57]$_DFF_P_/CLK at 311.3 ps
+   stage                                        cell                     x (um)   y (um)  out (ps)
+   clkbuf_0_clk_otn                             BUFx16f_ASAP7_75t_L         2.3     34.0      32.7
+   clkbuf_1_0_0_clk_otn                         BUFx12f_ASAP7_75t_L        80.8     40.5      68.3
+   clkbuf_2_0_0_clk_otn                         BUFx16f_ASAP7_75t_L       141.8     48.6     106.0
+   clkbuf_3_2__f_clk_otn                        BUFx12f_ASAP7_75t_L       219.1     54.0     155.4
+   clkbuf_leaf_6_clk_otn                        BUFx12f_ASAP7_75t_L       214.3     50.0     191.0
+   u_rebuilder.gen_lane[0].gen_half[1].gen_word[2].u_gate.u_icg ICGx1_ASAP7_75t_L         215.1     48.3     222.1
+   clkbuf_0__11632_                             BUFx16f_ASAP7_75t_L       215.7     49.1     259.3
+   clkbuf_leaf_1__11632_                        BUFx4f_ASAP7_75t_L        179.5     41.0     309.1
+
+The BUFx4f leaf that drives 24 registers takes 50 ps, against 38 ps for the
+BUFx12f SLVT leaf of release 1.0, which is where most of the added latency
+comes from.

@@ -763,3 +763,150 @@ be equal. In run release-2.0 it found the same name and size (291.06 by
 72.765 um), all 1,185 pins with the same shapes, and the same pin order,
 and ``make check-lef-bad`` failed on a LEF with one pin moved by 72 nm, as
 it must.
+
+7. Release 2.1, the grade at lower power
+========================================
+
+Release 2.1 is release 2.0 with its power recovered (*RXDF design plan*,
+section 14). Its function, clocks, port budgets, die, pins and pin order are
+release 2.0's, so sections 6.1, 6.5 and 6.7 apply as they stand, and the
+block is a drop-in for releases 1.0 to 2.0. Its figures come from run
+power-b, the kept layout (*Run record: release 2.1 power recovery*), with
+the whole sign-off of signoff/rxdf_1g25lp.toml on that layout, and from the
+project's own checks and views on it.
+
+7.1 What the chip sees change
+-----------------------------
+
+No pin, port budget or port timing changes. Sign-off compared the ports,
+pins, pin order and outline with release 1.0's final layout and found no
+change, and ``make check-lef VARIANT=1g25lp`` found release 1.0's name,
+size, pins and pin order in the LEF. Inside the block each register file
+port is clocked only in the cycles in which its enable is high, through a
+clock gate next to its clock pin. In mode shift, scan_en opens every gate,
+so the register files are clocked in every shift cycle as in release 2.0.
+The chains, their lengths and their order are those of release 2.0's
+scripts, rebuilt on the new trees.
+
+The clock trees are built of LVT cells and are slower. The top balances its
+trees against the block's means as section 2.3 describes, with the figures
+below.
+
+7.2 Clock latency
+-----------------
+
+The clock report (``make check-clocks VARIANT=1g25lp``) of run power-b
+measures each tree at SS as section 2.2 describes. Its figures are given
+below.
+
+=======  =====  =========  ==============  =========
+Clock    Sinks  Mean (ps)  Insertion (ps)  Skew (ps)
+=======  =====  =========  ==============  =========
+clk_dsp  5634   282.9      296.3           28.2
+clk_otn  5102   299.5      311.3           32.5
+clk_cfg  207    276.0      278.2           3.7
+=======  =====  =========  ==============  =========
+
+The write clocks of the ten register files keep their offset of -40 ps in
+clk_dsp, realized at -39.8 to -41.3 ps at the register file pins, behind
+their gates. Sign-off's mean arrival over all registers, which the budgets
+count from, is given below for mode func (mode shift gives the same).
+
+=======  ==========  ==========  ==========
+Clock    SS (ps)     TT (ps)     FF (ps)
+=======  ==========  ==========  ==========
+clk_dsp  258.4       192.2       155.6
+clk_otn  276.2       208.6       171.1
+clk_cfg  256.2       189.2       151.7
+=======  ==========  ==========  ==========
+
+Against release 2.0 the block's clk_dsp pin is a sink that is 51.5 ps later
+at SS and 22.2 ps later at FF, clk_otn 33.1 and 8.1 ps later, and clk_cfg
+46.8 and 22.7 ps later. A top that keeps release 2.0's balance loses these
+differences from the port budgets in one direction, so it must be balanced
+again to the figures above.
+
+7.3 clk_cfg against clk_dsp
+---------------------------
+
+Inside the block clk_cfg is balanced to clk_dsp again, at 256.2 against
+258.4 ps mean at SS (run power-b). ``make cfg-window VARIANT=1g25lp`` timed
+the final layout of power-b at SS and FF as section 2.4 describes, and its
+results are given below.
+
+=======  =======  =====  ======  =========  ==================================
+From     To       Check  Corner  Slack      Endpoint
+=======  =======  =====  ======  =========  ==================================
+clk_cfg  clk_dsp  setup  SS      +136.3 ps  u_compactor.u_tracker.runs_last_q[0]
+clk_cfg  clk_dsp  setup  FF      +423.8 ps  u_compactor.u_tracker.runs_last_q[0]
+clk_cfg  clk_dsp  hold   SS      +61.9 ps   u_dsp_events.w1c_seen_q
+clk_cfg  clk_dsp  hold   FF      +26.7 ps   u_dsp_events.w1c_seen_q
+clk_dsp  clk_cfg  setup  SS      +331.8 ps  u_regfile.rdata_q[0]
+clk_dsp  clk_cfg  setup  FF      +526.2 ps  u_regfile.rdata_q[0]
+clk_dsp  clk_cfg  hold   SS      +73.9 ps   u_regfile.rdata_q[29]
+clk_dsp  clk_cfg  hold   FF      +32.2 ps   u_regfile.rdata_q[29]
+=======  =======  =====  ======  =========  ==================================
+
+The rising edge of clk_cfg at its pin must therefore lie between 26 ps
+before and 32 ps after that of clk_dsp at its pin, at every corner, against
+23 ps before and 34 ps after for release 2.0. As for release 2.0, the window
+rests on the parasitics of the views only.
+
+7.4 Power
+---------
+
+Sign-off of run power-b computed the power on release 2.0's workload as
+section 6.6 describes, at TT with extracted parasitics. The project's power
+census (``make power-census``) gives the same activity at SS and FF and the
+leakage at SS, 100 C. The figures are listed below beside release 2.0's.
+
+=========================  ============  ============
+Figure                     Release 2.1   Release 2.0
+=========================  ============  ============
+TT, total (sign-off)       66.9 mW       98.3 mW
+TT, register files         34.7 mW       62.9 mW
+TT, standard cells         32.2 mW       35.4 mW
+SS, total                  61.8 mW       93.7 mW
+FF, total                  76.6 mW       109.3 mW
+SS, leakage (100 C)        1.95 mW       2.37 mW
+SS, leakage of the cells   0.66 mW       1.08 mW
+=========================  ============  ============
+
+The block thus draws about 96 mA at 0.7 V instead of about 140 mA. The
+register files' share rests on their typical-only Liberty at every corner.
+That Liberty charges its clock energy whatever the port's enable, so the
+gates take 28.25 mW off the register files in this model. A real memory
+gates part of its clock power inside, so the saving in silicon may be
+smaller. On the workload the bank write enables are high 60.0% of the time
+and the read enables 75.0%, while the run's start and drain idle the banks.
+At the OTUC4 line rate they would be high about 66% and 82%, and the banks
+would draw about 3.2 mW more than on the workload.
+
+7.5 Static IR drop
+------------------
+
+Sign-off of run power-b computed the block's static drop at that power as
+section 3.3 describes. The drop and what it leaves for the top are given
+below.
+
+====  =========  ========  ========================  ======================
+Rail  Drop (mV)  Drop (%)  Worst point               Left for the top
+====  =========  ========  ========================  ======================
+VDD   7.05       1.01      bank 1, (185.7, 19.1) um  0.99% (6.9 mV at 0.7 V)
+VSS   6.72       0.96      bank 1, (185.7, 18.7) um  1.04% (7.3 mV at 0.7 V)
+====  =========  ========  ========================  ======================
+
+The worst points are release 2.0's. The drop falls with the register files'
+power, so the top's share on VDD grows from 3.6 to 6.9 mV. The figures are
+estimates on the register files' typical-only Liberty at TT.
+
+7.6 Views
+---------
+
+``make views VARIANT=1g25lp`` writes the views of release 2.1 into the
+folder ``1g25lp/views/1g25lp`` of the build, with the files of section 5.1.
+``make check-views check-views-bad VARIANT=1g25lp`` read them back as
+section 5.4 describes. All 40 figures matched at SS (largest difference
+2.9 ps, s_axil_rready setup) and at FF (1.1 ps, s_axil_rready setup), and
+the bad case failed on 44 items. The GDS, the netlist and the shift-mode SDC
+were not read back, as in release 2.0.

@@ -317,3 +317,55 @@ unknown after reset. Its testbench fixes clk_dsp at 1.125 GHz, which a
 zero-delay four-state run does not depend on. ``make test-sync`` and the
 runs with the synchronizer model of section 3 were not repeated at the
 grade's clocks.
+
+5. Release 2.1
+==============
+
+Release 2.1 runs the same locked testbench on its own sources, release
+1.1's with power/clock_gating.patch applied (``make power-source``), with
+every run at the grade's clocks as in section 4. The patch adds clock gates
+in front of the register file ports and the tracker's divider and pending
+descriptor, and changes no function, so every run and figure of release 2.0
+applies unchanged. The whole sign-off of run power-b measured the bench,
+coverage, mutants and netlist simulation on those sources, and its results
+are summarized below beside release 2.0's.
+
++------------------------+------------------------------+------------------------------+
+| Figure                 | Release 2.1, run power-b     | Release 2.0, run grade-c     |
++========================+==============================+==============================+
+| bench, 12 runs         | all pass, 956 cycles, 0      | all pass, 956 cycles, 0      |
+|                        | stalls                       | stalls                       |
++------------------------+------------------------------+------------------------------+
+| coverage               | 99.5% lines (929 of 934),    | 99.6% lines (931 of 935),    |
+|                        | 99.2% branches (384 of 387)  | 99.5% branches (387 of 389)  |
++------------------------+------------------------------+------------------------------+
+| mutants                | 29 of 30, 17 of 20           | 29 of 30, 17 of 20           |
++------------------------+------------------------------+------------------------------+
+| netlist simulation     | 24 of 24 items               | 24 of 24 items               |
++------------------------+------------------------------+------------------------------+
+
+The five lines and three branches that no run reaches are in the
+descriptor tracker, as in release 2.0. The draw of release 2.1's sources
+put two mutants on the new gates. Mutant 15 inverts bank 4's gated write
+clock and is caught by the rates run. Mutant 14 holds bank 3's read gate
+open (buffer_ren_q stuck at 1 at its enable) and survives, because the
+register file still qualifies every read with its own enable, so no output
+changes (design review finding P3). The bench is locked from release 2.0,
+so it gets no new run. The power census's rate check below fails on a gate
+left open in the same way (its bad case opens bank 3's write gate), but the
+mutant itself was not run through the census. Mutants
+90, 92 and 104 survive for the reasons of section 2, 104 being the input
+slice's tready rule that release 2.0's draw numbered 103. Sign-off also
+proved one mutant of the draw equivalent to the design.
+
+The register files still qualify every access with their own enables, so a
+gate that fails open changes no output, and neither the testbench nor the
+netlist simulation can see it. The power census checks the gates instead:
+on the workload's activity of run power-b, each of the 20 gated register
+file clocks toggles at twice its enable's duty times its clock, within
+0.015%, and a copy of that activity with one gate's clock running free
+fails the check (``make power-census-bad``).
+
+``make xcheck XCHECK_SOURCE=build/power/source`` found no control output
+unknown after reset on release 2.1's sources. ``make test-sync`` was not run
+on them.
