@@ -890,3 +890,18 @@ Every limit of release 2.0 holds: insertion at most 350 ps, skew at most
 hold-fix under 8%, SLVT at most 35%, scan shift, both modes, setup at SS,
 hold at SS and FF. A goal that three different, well-founded attempts miss
 stays in tb/pending with its best figure and what limits it.
+
+14.6 As built
+-------------
+
+The kept layout of release 2.1 (run power-b, *Run record: release 2.1 power
+recovery*) draws 66.88 mW on the workload, 32.22 mW of it in the standard
+cells. The register file gates saved 28.25 mW, as planned, and the LVT
+trees 2.8 mW, more than planned, while 1,162 more hold buffers cost 0.4 mW.
+Fix 4 was not needed. With the gates alone (run power-gates) the standard
+cells drew 34.11 mW, over their limit. The register file gates are sized to
+ICGx5 by the layout, and the write offsets land within 1.3 ps of their plan.
+The LVT trees raise the insertion delays to 296.3, 311.3 and 278.2 ps.
+Sign-off gives +68.2 ps of setup at SS and +9.6 ps of hold at FF, hold-fix
+cells take 3.70% of the standard-cell area and SLVT cells 1.01% of all
+cells.
