@@ -51,6 +51,10 @@ grade-b                GDS           +50 ps     0      +10.0 ps    0            
 wdata moves (3)        global route  -          -      -           -             see record  -           flow
 grade-c                GDS           +58 ps     0      +9.8 ps     0             16 tracks   8,237       sign-off
 release-2.0            GDS           +58 ps     0      +9.8 ps     0             16 tracks   8,237       sign-off
+power-a                GDS           +44 ps     0      +10.0 ps    0             -           -           flow
+power-gates            GDS           +41 ps     0      +9.3 ps     0             -           8,184       flow
+power-b                GDS           +68 ps     0      +9.6 ps     0             22 tracks   8,199       sign-off
+release-2.1            GDS           +68 ps     0      +9.6 ps     0             22 tracks   8,229       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -93,3 +97,16 @@ fix stage, so DRC counts the end of that stage. Run release-2.0 is the
 clean-checkout build of all three releases (*Release run release-2.0*), and
 its figures are those of the grade. Releases 1.0 and 1.1 gave the figures of
 runs release-1.0 and release-1.1 again.
+
+The power runs built release 2.1 as the flow variant 1g25lp (*Run record:
+release 2.1 power recovery*) and were each judged by sign-off's power check.
+Run power-a, with the RTL's x1 register file gates, broke the insertion
+limit (clk_dsp 406.6 ps) and was timed by the clock step's estimate only.
+Run power-gates, gates without the LVT trees, was built in a separate
+checkout to measure that step alone. Run power-b is the kept layout, with
+sign-off's whole run. The route fix stage routed one net again on power-a,
+none on the others.
+Run release-2.1 is the clean-checkout build of all four releases (*Release
+run release-2.1*), and its figures are those of power-b. Releases 1.0, 1.1
+and 2.0 gave the figures of runs release-1.0, release-1.1 and release-2.0
+again, with the same final DEFs.
