@@ -319,8 +319,11 @@ check or script that shows the case on the grade's layout.
 =============================
 
 Section 14 of the plan, the power recovery of the grade, and the clock
-gating patch were reviewed before the layout that was kept, by a reviewer
-who got the requirements, the plan and the change request. The reviewer
+gating patch were reviewed by a reviewer who got the requirements, the plan
+and the change request. The review ran while the first two layouts of
+release 2.1 were built (runs power-a and power-b), so it did not come
+before all flow work. Its serious finding, P1, had shown in run power-a,
+and its fix was in run power-b, which the reviewer read. The reviewer
 recomputed the savings from release 2.0's instance report and activity
 (28.25 mW in the register files, about 2.1 mW in the clock trees and 0.6 mW
 in the tracker), estimated the setup of every new gate enable at 800 ps and
