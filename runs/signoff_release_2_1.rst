@@ -51,10 +51,11 @@ cores each, every run took longer than in run release-2.0 at fifteen (32,
 of the bench. The memory in use on the machine stayed under 28 GB of 47,
 with a CI run beside the last runs. The views with their
 read-back ran in the same checkout beside the sign-off runs. CI (.ci/run,
-empty HOME) passed 9 of 9 steps in 19 min 32 s on a clean clone of commit
-90fe421, beside run power-b's sign-off; the commits from 90fe421 to 3615ab6
-change only records, documents and the committed figures of
-runs/signoff.csv, none of which CI reads. The commits after 3615ab6 change
+empty HOME) passed 9 of 9 steps on clean clones of commit 90fe421 (19 min
+32 s, beside run power-b's sign-off) and of commit ea0411d (20 min 19 s,
+after this run). The commits between them and 3615ab6 change only records,
+documents and the committed figures of runs/signoff.csv, which CI does not
+read. The commits after 3615ab6 change
 only documents and records. ``signoff run --release`` was not run, because
 tb/pending is not empty.
 
