@@ -364,3 +364,61 @@ The findings are listed below.
 |     |          | release 2.0's worst path, which is the    | 100 C; 14.2 takes the descriptor gate's   |                                           |
 |     |          | length_q adder loop (+58.0 ps).           | enable (+157.9 ps) as the basis.          |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+
+7. Release 3.0 narrow die
+=========================
+
+Section 15 of the plan, the narrow-slice derivative, was reviewed before any
+layout of it was built, by a reviewer who got the requirements, the plan and
+the change request and had no part in the section. The reviewer recomputed
+the outline, the macro row, the pin pitches, the channel rows, the spare
+clusters and the hold-fix and IR budgets from release 2.1's final layout,
+route guides, census and sign-off report, and tried OpenSTA's check on a
+flop with a tied clock. The outline, row length (152.66 um from
+x = 92.5 um), pin pitches, channel exits, hold-fix (3.70%) and IR budget
+(at most about 1.2%) were found sound. The findings are listed below.
+
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| ID  | Severity | Failing case                              | Fix                                       | Cover                                     |
++=====+==========+===========================================+===========================================+===========================================+
+| S1  | serious  | A spare flop with its clock pin tied low  | Spare flops are SDFHx1 with D, SI and SE  | sign-off timing (constrained) and         |
+|     |          | is an unclocked register. STA lists it,   | tied low, and the clock step puts each    | structure, equivalence and rtl on the     |
+|     |          | so sign-off's constrained check (timing   | clock pin on the net of the nearest       | layouts of release 3.0; make              |
+|     |          | group) would fail 112 pins in each mode,  | register that no gate drives, before the  | check-floorplan (spare ties); the spare   |
+|     |          | and a trial of the logic and layout       | tree. The trial adds the timing group.    | gates and ties carry dont_touch           |
+|     |          | groups alone would not show it.           |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| S2  | serious  | Over the macros M6 is the only horizontal | The global route takes M6 over each macro | make congestion-edges and                 |
+|     |          | layer. Its 525 tracks in the row less 14  | at full capacity, since no cell pin lies  | scripts/row_crossings.py on the first     |
+|     |          | straps and the 0.25 adjustment leave 330, | there (worst cut 396 of 441, 90%). The    | global route and the final layout of      |
+|     |          | against 396 nets at the bank 0 and 1      | straps stay (run grade-m6). The count is  | release 3.0; the pending row while the    |
+|     |          | channel in release 2.1 (120%). The plan   | made again on the first global route.     | east zone overflows                       |
+|     |          | took that demand as given.                |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| S3  | moderate | The band above the row is 5,146 um2 and   | Section 15.2 gives the band's demand per  | global route of the first placement of    |
+|     |          | would hold about 3,914 um2, 73 to 76%,    | layer (about 75% on M4, 73% on M6). No    | release 3.0, congestion picture           |
+|     |          | not 70%. The merge, the most wired unit   | unit is fenced, as in every release, and  |                                           |
+|     |          | (25 um of guide per um2), raises its M4   | the placer's routability target decides   |                                           |
+|     |          | and M6 demand to about 75% and 73%.       | what crosses into the band.               |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| S4  | moderate | The die is 3.40:1 and starts at 62.1%,    | Section 15.1 states release 3.0's own     | make check-floorplan VARIANT=1g25n (in    |
+|     |          | against the requirements' 4:1 and 52%,    | outline and utilization targets with      | CI); make check-floorplan-bad             |
+|     |          | and the floorplan check would fail or be  | their reason, and the check holds them.   |                                           |
+|     |          | loosened silently.                        |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| S5  | moderate | A spare DFFHQNx1 used by a change is a    | Spare flops are SDFHx1, outside the       | make check-floorplan (scan coverage       |
+|     |          | register that no chain can reach.         | chains, so that a change can link them.   | excludes spares), make check-scan         |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| S6  | minor    | Insertion was expected to fall with the   | Section 15.5 plans on release 2.1's       | make check-clocks VARIANT=1g25n           |
+|     |          | shorter die, but 2.1's latest sinks are   | figures and notes that the clock step     |                                           |
+|     |          | not its farthest (clk_dsp at x = 48.7 um  | balances the clk_cfg chain to the         |                                           |
+|     |          | behind a gate), so about 296 to 311 ps    | measured clk_dsp latency.                 |                                           |
+|     |          | stays, 39 ps inside the limit.            |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| S7  | minor    | Figures: starting utilization 62.1%, a    | Corrected in section 15; the grid is      | make check-floorplan (spare reach and     |
+|     |          | cluster 3.35 um2, band tracks 2,102, 107  | centred on the core.                      | area)                                     |
+|     |          | register port pins, channel rows 270 um2, |                                           |                                           |
+|     |          | top margin 2.295 um; a grid started at    |                                           |                                           |
+|     |          | the south-west corner leaves the          |                                           |                                           |
+|     |          | north-east corner 25.8 um from a cluster. |                                           |                                           |
++-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+

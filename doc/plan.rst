@@ -905,3 +905,258 @@ The LVT trees raise the insertion delays to 296.3, 311.3 and 278.2 ps.
 Sign-off gives +68.2 ps of setup at SS and +9.6 ps of hold at FF, hold-fix
 cells take 3.70% of the standard-cell area and SLVT cells 1.01% of all
 cells.
+
+15. The narrow-slice derivative
+===============================
+
+Release 3.0 is release 2.1 in a shorter die. The chip's next DSP slice is
+narrower, so the block must fit a long edge of at most 247.37 um at release
+1.0's height of 72.765 um, a die of at most 18,000 um2 (85% of 21,179 um2).
+Function, sources, clocks, modes, port budgets and power limits are release
+2.1's: release 1.1's patch and power/clock_gating.patch on rtl/, synthesized
+at the grade's clocks. The layout is flow variant ``1g25n``. It is a new base
+layer, so it carries spare cells for the metal-only changes that follow a
+tape-out. Releases 1.0 to 2.1 are built and signed off as they are.
+
+15.1 Outline and utilization
+----------------------------
+
+The core keeps release 1.0's margins (2.16 um, 2.295 um at the top) and its
+253 rows (68.31 um). Its width is the largest whole number of sites
+(0.054 um) that keeps the die within its limit: 4,500 sites, 243.00 um. The
+die is 247.32 by 72.765 um, 17,996 um2, an outline of 3.40:1.
+
+The requirements' 4:1 outline and 52% starting utilization cannot hold in
+this die: 52% would need a core of 19,652 um2. Release 3.0 therefore has its
+own targets, set by the narrower slice, and the floorplan check holds them:
+the height of 72.765 um, a width of at most 247.37 um, at most 18,000 um2 and
+a starting utilization of 62.1% (61.6% without the spare cells).
+
++---------------------------+---------------+---------------+
+| Figure                    | Release 2.1   | Release 3.0   |
++===========================+===============+===============+
+| die                       | 291.06 x      | 247.32 x      |
+|                           | 72.765 um     | 72.765 um     |
++---------------------------+---------------+---------------+
+| core                      | 286.74 x      | 243.00 x      |
+|                           | 68.31 um      | 68.31 um      |
++---------------------------+---------------+---------------+
+| core area                 | 19,587 um2    | 16,599 um2    |
++---------------------------+---------------+---------------+
+| cells at start, scan in   | 7,504 um2     | 7,504 um2     |
++---------------------------+---------------+---------------+
+| spare cells               | none          | 102 um2       |
++---------------------------+---------------+---------------+
+| macros                    | 2,715 um2     | 2,715 um2     |
++---------------------------+---------------+---------------+
+| starting utilization      | 52.2%         | 62.1%         |
++---------------------------+---------------+---------------+
+| final cells (2.1 measured,| 8,229 um2,    | about 8,330   |
+| 3.0 planned)              | 56.3% of core | um2, 67.0%    |
++---------------------------+---------------+---------------+
+
+Release 2.1's final layout (run release-2.1) holds 4,766 um2 of standard
+cells in the west zone (57% of its area), 3,264 um2 in the band above the
+macro row (59%) and 198 um2 in the pin channels. The 3.0 core loses 43.7 um
+of length, all of it from the areas that hold logic, so the cells that
+stand west of the row and above it must fill about 71% of them. The
+placement density is raised to 0.80 to allow for that.
+
+15.2 Macro row and channels
+---------------------------
+
+The ten macros keep their row along the south edge at the east end, their
+order (queue macros west, then banks 0 to 7) and their pairing across
+shared pin channels, because the data still flows from the decoder pins in
+the south-west through the compactor to the banks and from the banks to the
+column pins in the north-east. A layout of full-height columns, two macros
+stacked, would halve the row's length but send every bank's data across
+the westmost column on M6 alone, about 1,100 nets against 450 free tracks.
+
+Each channel carries the M4 pins of two macros, 416 signal pins, which
+leave it northwards on the vertical layers. A channel of width w offers
+about 62 tracks per um on M3, M5 and M7 together, less the M5 straps, so
+14 um gave 2.1 tracks per pin and 12 um gives 1.8. Release 2.1's channels
+had no overflowed edge, and only 72 to 189 nets left each of them
+northwards, because most pin nets leave over the macros on M6. The
+write-input hold buffers take about 13 um2 of each channel, whose rows are
+8 um wide inside the halos (about 270 um2 at 12 um). The 3.0 channels are 12 um wide, which shortens the row from
+162.7 to 152.7 um and gives the west zone 10 um of length back. The row's
+west end is at x = 92.5 um.
+
+The count of nets that cross the row horizontally comes from release 2.1's
+final global route guides (run release-2.1, scripts/row_crossings.py). The
+macros block M1 to M4, so over them M6 is the only horizontal layer. In the
+33.6 um of the row it has 525 tracks, of which the 14 core straps leave 441
+and the flow's routing adjustment of 0.25 left 330. Against those 330, the
+cuts through the row carried up to 396 nets (120%) at the channel of banks
+0 and 1, 377 at the channel of banks 2 and 3 and 304 at the back gap
+between banks 1 and 2, which is where release 2.1's 19 overflowed M6 edges
+lay. The band above the row (33.7 um, 2,102 tracks on M2, M4 and M6) carried
+425 to 966 nets at the same cuts.
+
+The row at its new length carries the same nets, since the same banks,
+lanes and pins meet there. Two changes make the count fit:
+
+- Over the macros M6 reaches no cell pin, so the global route takes its
+  tracks there at full capacity (an adjustment of 0 on M6 in each macro's
+  box). The worst cut then needs 396 of 441 tracks, 90%.
+- The M6 straps over the row stay, because halving them on release 2.0
+  (run grade-m6) raised the flow's IR drop estimate tenfold.
+
+The band above the row gets the rebuilder and column output, as in
+release 2.1, and what the west zone cannot hold of the merge. At 2.1's
+wiring per um2 the band's average horizontal demand rises from about 62%
+to 75% on M4 and from 60% to 73% on M6. The first global route of the
+variant is counted the same way before any detailed route, and an east-zone
+overflow that the repair does not clear stands as a pending row with its
+count and cause.
+
+15.3 Zones and pins
+-------------------
+
+The zones keep release 2.1's order along the long axis. The west zone
+(x = 2.2 to 90.5 um) holds the register file beside the west pins, the
+tracker and fill map, the input slice along the south pins and the two
+removal stages. The merge straddles the west end of the row, with the
+buffer write and fill loop above the queue macros and the rebuilder and
+column output above the banks.
+
+Pins keep their names, edges and order, and are spaced afresh along the
+shorter edges, as the table gives. Every signal pin stays on its release
+1.0 layer (M5 on the long edges, M4 on the west edge).
+
++----------------+------+-------+------------------------------+----------+
+| Interface      | Edge | Pins  | Span                         | Pitch    |
++================+======+=======+==============================+==========+
+| s_axis_*       | S    | 516   | x = 26.5 to 90.5 um, ending  | 0.124 um |
+|                |      |       | at the row's west halo       |          |
++----------------+------+-------+------------------------------+----------+
+| col_*          | N    | 520   | x = 135.8 to 245.2 um (the   | 0.210 um |
+|                |      |       | east 45% of the core)        |          |
++----------------+------+-------+------------------------------+----------+
+| scan, test     | W    | 34    | lowest 30% of the core       | 0.60 um  |
++----------------+------+-------+------------------------------+----------+
+| clocks, resets | W    | 6     | 40% to 55% of the core       | 1.71 um  |
++----------------+------+-------+------------------------------+----------+
+| s_axil_*, irq  | W    | 107   | 60% to 100% of the core      | 0.26 um  |
++----------------+------+-------+------------------------------+----------+
+
+The decoder pins stand 2.6 M5 tracks apart (release 2.1: 3.8), each with
+its HB4xp67 port buffer. The west edge keeps release 2.1's positions.
+
+15.4 Power grid and IR drop
+---------------------------
+
+The grid is release 2.1's script, which lays straps by pitch from the core's
+edge, so it follows the shorter core: M5 and M6 every 5.4 um, M7 every
+21.6 um, M8 every 6.4 um with the block's supply pins on M8, and two M5
+straps of each supply across every macro. The power is release 2.1's
+(66.9 mW on the workload, 32.2 mW of it in the standard cells), and the M8
+straps keep their number, since they run along the long axis. Release
+2.1's static drop was 1.01% (run release-2.1). With the same current in a
+core 15% shorter the rails' path to the nearest M8 strap does not change;
+the drop is expected to stay near 1.1%, against 2%.
+
+15.5 Clock plan
+---------------
+
+The trees, offsets and gates are release 2.1's: LVT trees from the west
+pins, the -40 ps branch to the register file write-clock gates, read
+clocks at the mean latency. The shorter die removes wire from the east end
+of the trees, but the latest sinks of release 2.1 are not the farthest
+ones: clk_dsp's latest register (296.3 ps) is at x = 48.7 um behind its
+delay cells and a clock gate, clk_otn's (311.3 ps) at x = 179.5 um, and
+clk_cfg's (278.2 ps) behind its chain of delay cells. Insertion is
+therefore planned at release 2.1's figures, 39 ps inside the 350 ps limit,
+and skew within its 32.5 ps. The clock step delays clk_cfg at its root
+until its mean latency meets that of clk_dsp, as in every release, so the
+chain follows the new tree without a setting.
+
+15.6 Hold and hold-fix
+----------------------
+
+Release 2.1 used 3.70% of the standard-cell area for hold. The paths do not
+change, the wires get shorter, and the spare cells add 1.1% of area that
+holds no hold buffer, so hold-fix is expected at about 3.7%, against 8%.
+The hold buffers of the write inputs stand in the 12 um channels, about 160
+buffers a channel (13 um2 of about 270 um2 of rows).
+
+15.7 Spare cells
+----------------
+
+Spare cells are placed and fixed before global placement, in 28 clusters
+spread over the standard-cell area so that every point of every row lies
+within 25 um (x plus y) of a cluster. Clusters stand on a grid of 24 um by
+23 um centred on the core (10 columns and 3 lines, margins of 13.5 and
+11.2 um), which puts the core's corners 24.7 um from their nearest grid
+point. A grid point that falls on a macro moves to the middle of the
+nearest pin channel at the same height, or is dropped where no channel is
+within 12 um, and a cluster that would touch a halo moves to the nearest
+rows clear of it. Each cluster holds the cells below, all LVT, in four rows
+with one tie cell each.
+
++-----------+-------+------------------------------------------+
+| Cell      | Count | Use in a metal-only change               |
++===========+=======+==========================================+
+| INVx2     | 4     | inversion, polarity fixes                |
++-----------+-------+------------------------------------------+
+| BUFx2     | 4     | buffering, hold delay                    |
++-----------+-------+------------------------------------------+
+| NAND2x1   | 4     | gating, AND with an inverter             |
++-----------+-------+------------------------------------------+
+| NOR2x1    | 4     | gating, OR with an inverter              |
++-----------+-------+------------------------------------------+
+| AO21x1    | 2     | AND-OR, set or hold terms                |
++-----------+-------+------------------------------------------+
+| AO22x1    | 2     | 2:1 multiplexer with one INVx2; the kit  |
+|           |       | has no multiplexer cell                  |
++-----------+-------+------------------------------------------+
+| XOR2x1    | 2     | compare, parity                          |
++-----------+-------+------------------------------------------+
+| SDFHx1    | 4     | a new register, which a change can also  |
+|           |       | link into its scan chain                 |
++-----------+-------+------------------------------------------+
+| TIELOx1   | 4     | holds every spare input low              |
++-----------+-------+------------------------------------------+
+
+A cluster takes 13.5 um of row, 3.65 um2, and the 28 clusters take about
+102 um2, 1.24% of the standard-cell area. Every spare input but the flops'
+clock pins is tied low through the TIELOx1 of its row, and no spare output
+is loaded. Every instance is named ``spare_`` followed by its cluster and
+cell. The spare gates and ties are kept from repair (dont_touch), since
+global placement and the clock step remove buffers that they find unused.
+
+A spare flop is the block's own scan flop, SDFHx1, with D, SI and SE tied
+low. It is clocked: the clock step puts its clock pin on the clock net of
+the nearest register that no clock gate drives, before the trees are
+built, so the tree balances it with the registers around it. A flop on a
+tied clock would be an unclocked register, which sign-off's timing rightly
+fails. A change that uses the flop needs no clock wire, and one that wants
+another domain moves the clock pin to a leaf of that domain. The flops
+stay off the chains, which are stitched from the functional scan flops
+only, and a change can link one into its chain on metal. Like every
+register of the block the flop has no reset, because the resets are
+synchronous: a change that needs one brings the domain's synchronized
+reset through a spare NOR2x1 or AO21x1 into D. The flops add 112 sinks to
+the trees, about 1%.
+
+The spare cells take part in every check. The first placed layout of the
+variant goes through sign-off's structure, equivalence and timing checks,
+and the first routed one through its logic and layout groups and the
+flow's own checks, before the floorplan is taken further. A check that
+rejects them is read until its cause is known; a fault of the command is a
+'tool:' row of tb/pending, never a change to the cells.
+
+15.8 Targets
+------------
+
+Every limit of release 2.1 holds, with the die at most 18,000 um2 and the
+outline and starting utilization of section 15.1:
+insertion at most 350 ps, skew at most 80 ps, offsets within 20 ps of plan
+and 150 ps of the tree latency, hold-fix under 8%, SLVT at most 35%, IR
+drop at most 2%, M1 to M7, scan shift of every chain, four-state reset,
+80.0 mW in all and 33.6 mW in the standard cells on release 2.0's workload.
+The floorplan check holds the outline, utilization, keep-outs, pin sides
+and order, chains, routing layers and the spare cells' types, ties, area
+and reach.
