@@ -12,7 +12,7 @@ POPPY    := poppy
 OPENROAD := openroad
 # Threads are pinned, so that a run repeats exactly. The layouts may build
 # side by side: base takes 8 of the 15 cores and the two grades 6 each.
-ifneq ($(filter 1g25 1g25lp,$(VARIANT)),)
+ifneq ($(filter 1g25 1g25lp 1g25n,$(VARIANT)),)
 THREADS  := 6
 else
 THREADS  := 8
@@ -53,6 +53,14 @@ export ESTIMATE_RULES_TCL     := $(abspath tools/estimate_rules.tcl)
 # $(1) script, then NAME=VALUE settings for it
 define run_layout_script
 	env $(2) $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
+endef
+
+# The router writes a congestion report only when edges overflow, and says
+# so in its log. $(1) log of the global route stage: true when the last
+# incremental route named a report and the router reported no overflow.
+define global_route_clean
+	awk '/-end_incremental -congestion_report_file .*post_recover_power/ { last = NR } \
+	  /GRT-9010/ { over = NR } END { exit !(last > 0 && over < last) }' $(1)
 endef
 
 # $(1) script, then NAME=VALUE settings for it
