@@ -66,6 +66,44 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Clock tree: [llength $::released_clock_pins] macro clock pins released, [dict size $::clock_gate_of] of them at their clock gates"
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# Each spare flop joins the clock net of the nearest register that no clock
+# gate drives, so that the tree balances it with the registers around it and
+# a change that uses it needs no clock wire.
+set block [ord::get_db_block]
+set free_registers {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    lappend spare_flops $inst
+  } elseif { [$clock_pin getNet] != "NULL" && [clock_gate_driver [$clock_pin getNet]] == "" && \
+             [llength [[clock_source_net [$clock_pin getNet]] getBTerms]] > 0 } {
+    lappend free_registers [concat [$inst getLocation] [list [$clock_pin getNet]]]
+  }
+}
+foreach spare $spare_flops {
+  lassign [$spare getLocation] x y
+  set best ""
+  foreach entry $free_registers {
+    lassign $entry register_x register_y net
+    set distance [expr { abs($register_x - $x) + abs($register_y - $y) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+      set best_net $net
+    }
+  }
+  [$spare findITerm CLK] connect $best_net
+}
+if { [llength $spare_flops] > 0 } {
+  puts "Spare flops: [llength $spare_flops] joined the clock nets of their nearest free registers"
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every input that reaches logic directly gets a buffer at its pin, as sign-off
@@ -110,5 +148,40 @@ foreach bterm [$block getBTerms] {
   $inst setDoNotTouch 1
   incr count
 }
+
+# Outputs that a register drives directly, the scan outputs among them, get a
+# buffer too where a setting names one. Elsewhere the hold repair has so far
+# put one on each of them.
+set outputs 0
+if { [info exists ::env(PORT_BUFFER_OUTPUTS)] } {
+  set master [[ord::get_db] findMaster $::env(PORT_BUFFER_OUTPUTS)]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set inst [odb::dbInst_create $block $master "port_buffer_$name"]
+    set out  [odb::dbNet_create $block "port_buffer_${name}_net"]
+    $bterm disconnect
+    $bterm connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    lassign [$bterm getFirstPinLocation] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr outputs
+  }
+}
 global_connect
-puts "Port buffers: $count inputs buffered"
+puts "Port buffers: $count inputs and $outputs outputs buffered"

@@ -54,17 +54,44 @@ ifneq ($(filter 1g25 1g25lp,$(FLOW_VARIANT)),)
 export FROZEN_DIE_AREA      = 0 0 291.060 72.765
 export FROZEN_CORE_AREA     = 2.160 2.160 288.900 70.470
 endif
+# Release 3.0 keeps release 1.0's height and margin in a die of at most
+# 18,000 um2: 4,500 sites of core width.
+ifeq ($(FLOW_VARIANT),1g25n)
+export FROZEN_DIE_AREA      = 0 0 247.320 72.765
+export FROZEN_CORE_AREA     = 2.160 2.160 245.160 70.470
+endif
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X    = 2.0
 export MACRO_ROWS_HALO_Y    = 1.0
+export MACRO_MIN_CHANNEL    = 14.0
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+
+# Spare cells of release 3.0, fixed before global placement
+ifeq ($(FLOW_VARIANT),1g25n)
+export MACRO_MIN_CHANNEL    = 12.0
+export POST_PDN_TCL         = $(DESIGN_DIR)/spare_cells.tcl
+export SPARE_PITCH_X        = 24.0
+export SPARE_PITCH_Y        = 23.0
+export SPARE_REACH          = 12.0
+export SPARE_ROWS           = 4
+export SPARE_TIE            = TIELOx1_ASAP7_75t_L
+export SPARE_CELLS          = inv INVx2_ASAP7_75t_L 4 buf BUFx2_ASAP7_75t_L 4 \
+                              nand NAND2x1_ASAP7_75t_L 4 nor NOR2x1_ASAP7_75t_L 4 \
+                              andor AO21x1_ASAP7_75t_L 2 mux AO22x1_ASAP7_75t_L 2 \
+                              xor XOR2x1_ASAP7_75t_L 2 flop SDFHx1_ASAP7_75t_L 4
+endif
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
+# Release 3.0's west zone and the band above its macro row stand at about
+# 71% of their area.
+ifeq ($(FLOW_VARIANT),1g25n)
+export PLACE_DENSITY         = 0.80
+endif
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # The placer makes room wherever its global route passes 85% of the adjusted
@@ -91,7 +118,7 @@ export CLOCK_SINK_ARGS        =
 # 25% below that of the same SLVT cells, and drives the register clusters
 # with smaller cells. A cluster of 24 registers loads a leaf with about 20 fF,
 # for which the x12 and x16 buffers of the other releases are oversized.
-ifeq ($(FLOW_VARIANT),1g25lp)
+ifneq ($(filter 1g25lp 1g25n,$(FLOW_VARIANT)),)
 export CLOCK_TREE_BUFFERS     = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
 export CLOCK_SINK_ARGS        = -sink_clustering_buffer {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -99,6 +126,9 @@ endif
 # The port buffers give the inputs about 30 ps of their hold at FF, since the
 # budgets allow the neighbours no hold time of their own.
 export PORT_BUFFER            = HB4xp67_ASAP7_75t_L
+ifeq ($(FLOW_VARIANT),1g25n)
+export PORT_BUFFER_OUTPUTS    = BUFx2_ASAP7_75t_L
+endif
 export EXTRACTION_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 export CTS_ARGS               = -buf_list {$(CLOCK_TREE_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER) \
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
@@ -113,6 +143,11 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_ADJUSTMENT    = 0.25
+# Over release 3.0's macro row M6 is the only horizontal layer, and it holds
+# no cell pin there or anywhere else, so the global route keeps more of it.
+ifeq ($(FLOW_VARIANT),1g25n)
+export M6_ROUTING_ADJUSTMENT = 0.10
+endif
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/clock_trim.tcl

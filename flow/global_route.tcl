@@ -16,9 +16,7 @@ report_clock_timing "placement parasitics" $out/timing_placed.rpt
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
+source $::env(DESIGN_DIR)/route_prepare.tcl
 
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 write_guides $out/rxdf.guide

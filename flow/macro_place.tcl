@@ -46,7 +46,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
 # buffers, on the smaller core of K = 2.
 set east_share  0.45
 set back_gap    2.16
-set min_channel 14.0
+set min_channel $::env(MACRO_MIN_CHANNEL)
 set zone_lx    [expr { $core_ux - $east_share * ($core_ux - $core_lx) }]
 set macro_width 0.0
 foreach inst $row {

@@ -153,9 +153,23 @@ foreach chain $chains {
     $si connect $net
     set net [[$inst findITerm QN] getNet]
   }
+  # A port buffer on the scan output stays, and takes the new last hop.
   set scan_out [$block findBTerm $scan_out_name]
-  $scan_out disconnect
-  $scan_out connect $net
+  set port_buffer ""
+  foreach iterm [[$scan_out getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match port_buffer_* [[$iterm getInst] getName]] } {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if { $port_buffer != "" } {
+    $port_buffer setDoNotTouch 0
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $net
+    $port_buffer setDoNotTouch 1
+  } else {
+    $scan_out disconnect
+    $scan_out connect $net
+  }
 
   lappend lines [join [concat $index $clock $scan_in_name $scan_out_name [llength $order] \
     [lmap inst $order { $inst getName }]] \t]

@@ -71,7 +71,7 @@ proc snake_order { items band } {
 set domain_of_net [dict create]
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if { ![is_scan_master [[$inst getMaster] getName]] } {
+  if { ![is_scan_master [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
