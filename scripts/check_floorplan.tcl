@@ -17,7 +17,7 @@ if { [file extension $::env(CHECK_DESIGN)] == ".def" } {
 
 set settings [dict create]
 set channel [open $::env(CHECK_CONFIG)]
-foreach line [split [read $channel] \n] {
+foreach line [split [string map [list "\\\n" " "] [read $channel]] \n] {
   if { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(\S.*?)\s*$} $line -> name value] } {
     dict set settings $name $value
   }
@@ -61,16 +61,33 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
+# Release 3.0 has its own outline and starting utilization, spares in.
+set narrow [expr { [info exists ::env(CHECK_VARIANT)] && $::env(CHECK_VARIANT) == "1g25n" }]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [plain_name $inst]] } {
+    set master [$inst getMaster]
+    set spare_area [expr { $spare_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  }
+}
 set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
-set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-set target [dict get $settings CORE_UTILIZATION]
+set utilization [expr { 100.0 * ($cell_area + $spare_area + $macro_area) / $core_area }]
+set target [expr { $narrow ? 62.1 : [dict get $settings CORE_UTILIZATION] }]
 verdict "starting utilization" [expr { abs($utilization - $target) <= 1.0 }] \
-  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%% within 1 point" \
-    $utilization $cell_area $macro_area $core_area $target]
+  [format "%.2f%% (cells %.0f um2, spares %.0f um2, macros %.0f um2, core %.0f um2), target %s%% within 1 point" \
+    $utilization $cell_area $spare_area $macro_area $core_area $target]
 
-set aspect [expr { double([$die dx]) / [$die dy] }]
-verdict "outline" [expr { abs($aspect - 4.0) < 0.01 }] [format "%.2f x %.2f um, %.3f:1" \
-  [microns [$die dx]] [microns [$die dy]] $aspect]
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr { $die_width / $die_height }]
+if { $narrow } {
+  verdict "outline" [expr { abs($die_height - 72.765) < 0.001 && $die_width <= 247.37 && \
+    $die_width * $die_height <= 18000.0 }] [format "%.3f x %.3f um, %.0f um2, against a height of 72.765 um, \
+    a width of at most 247.37 um and 18,000 um2" $die_width $die_height [expr { $die_width * $die_height }]]
+} else {
+  verdict "outline" [expr { abs($aspect - 4.0) < 0.01 }] [format "%.2f x %.2f um, %.3f:1" \
+    $die_width $die_height $aspect]
+}
 
 # ----------------------------------------------------------------------------
 # Macro row
@@ -232,6 +249,53 @@ foreach {pattern side} $sides {
     "$count on the $side edge expected, [llength $wrong] elsewhere [lrange $wrong 0 3]"
 }
 
+# Order along each edge: single bits first, then buses in bit order, and on
+# the west edge scan and test at the south end, clocks and resets, then the
+# register port.
+proc interface_ports { pattern } {
+  set singles {}
+  set buses {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if { ![string match $pattern $name] } {
+      continue
+    }
+    if { [regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] } {
+      lappend buses [list $bus $bit $name]
+    } else {
+      lappend singles $name
+    }
+  }
+  set ordered [lsort $singles]
+  foreach entry [lsort -index 1 -integer [lsort -index 0 $buses]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+set edge_orders [list \
+  south [interface_ports s_axis_*] \
+  north [interface_ports col_*] \
+  west  [concat [interface_ports scan_*] [interface_ports test_mode] [interface_ports clk_*] \
+          [interface_ports rst_*] [interface_ports s_axil_*] [interface_ports irq]]]
+foreach {edge expected} $edge_orders {
+  set placed {}
+  foreach name $expected {
+    set box [[$block findBTerm $name] getBBox]
+    lappend placed [list [expr { $edge == "west" ? [$box yMin] : [$box xMin] }] $name]
+  }
+  set actual [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
+  set first_wrong ""
+  foreach want $expected have $actual {
+    if { $want != $have } {
+      set first_wrong "$have where $want belongs"
+      break
+    }
+  }
+  verdict "pin order $edge" [expr { $first_wrong == "" }] \
+    [expr { $first_wrong == "" ? "[llength $expected] pins in interface and bit order" : $first_wrong }]
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -267,7 +331,7 @@ proc next_in_chain { net } {
 set scan_flops 0
 set synchronizers_in_scan 0
 foreach inst [$block getInsts] {
-  if { [is_scan_master [[$inst getMaster] getName]] } {
+  if { [is_scan_master [[$inst getMaster] getName]] && ![string match spare_* [plain_name $inst]] } {
     incr scan_flops
     if { [is_synchronizer [plain_name $inst]] } {
       incr synchronizers_in_scan
@@ -332,6 +396,122 @@ set lowest  [dict get $settings MIN_ROUTING_LAYER]
 set highest [dict get $settings MAX_ROUTING_LAYER]
 set layers_ok [expr { [regexp {^M([1-7])$} $lowest -> low] && $highest == "M7" }]
 verdict "routing layers" $layers_ok "signals on $lowest to $highest, M1 to M7 allowed, M7 the top"
+
+# ----------------------------------------------------------------------------
+# Spare cells of release 3.0
+# ----------------------------------------------------------------------------
+# Every cluster holds the listed cells, fixed, inputs on a tie cell, outputs
+# unloaded, and no row point lies more than 25 um (x plus y) from a cluster.
+# A spare flop's clock pin is open on the placed design and joins a clock
+# tree in the clock step.
+if { $narrow } {
+  set wanted [dict create]
+  foreach {short master count} [dict get $settings SPARE_CELLS] {
+    dict set wanted $master $count
+  }
+  dict set wanted [dict get $settings SPARE_TIE] [dict get $settings SPARE_ROWS]
+  set clusters [dict create]
+  set cluster_types [dict create]
+  set cluster_boxes [dict create]
+  set spare_faults {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if { ![regexp {^spare_(c[0-9]+)_} $name -> cluster] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    dict incr clusters $cluster
+    dict set cluster_types $cluster $master [expr { [dict exists $cluster_types $cluster $master] ? \
+      [dict get $cluster_types $cluster $master] + 1 : 1 }]
+    dict lappend cluster_boxes $cluster [$inst getBBox]
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED} } {
+      lappend spare_faults "$name is [$inst getPlacementStatus]"
+    }
+    if { ![string match *_L $master] } {
+      lappend spare_faults "$name is $master, not LVT"
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] != "SIGNAL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" } {
+        if { $net != "NULL" && [clock_port_of_net $net] == "" } {
+          lappend spare_faults "$name/[[$iterm getMTerm] getName] is on no clock"
+        }
+      } elseif { [$iterm isInputSignal] } {
+        set tied 0
+        if { $net != "NULL" } {
+          foreach other [$net getITerms] {
+            if { [$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]] } {
+              set tied 1
+            }
+          }
+        }
+        if { !$tied } {
+          lappend spare_faults "$name/[[$iterm getMTerm] getName] is not tied low"
+        }
+      } elseif { $net != "NULL" && ![string match TIE* $master] && \
+                 ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+        lappend spare_faults "$name/[[$iterm getMTerm] getName] drives a load"
+      }
+    }
+  }
+  dict for {cluster types} $cluster_types {
+    if { $types != $wanted && [lsort -stride 2 $types] != [lsort -stride 2 $wanted] } {
+      lappend spare_faults "cluster $cluster holds $types"
+    }
+  }
+  verdict "spare cells" [expr { [dict size $clusters] > 0 && [llength $spare_faults] == 0 }] \
+    [expr { [llength $spare_faults] ? [join [lrange $spare_faults 0 3] "; "] : \
+      "[dict size $clusters] clusters of [dict size $wanted] types, fixed, LVT, inputs tied low, outputs unloaded" }]
+
+  set standard_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER} } {
+      set standard_area [expr { $standard_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+    }
+  }
+  set share [expr { $standard_area > 0 ? 100.0 * $spare_area / $standard_area : 0.0 }]
+  verdict "spare area" [expr { $share >= 1.0 && $share <= 2.0 }] \
+    [format "%.1f um2, %.2f%% of %.0f um2 of standard cells, 1%% to 2%% planned" $spare_area $share $standard_area]
+
+  # Distance from points every 2 um along every row to the nearest cluster
+  set centres {}
+  foreach {cluster boxes} $cluster_boxes {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    lappend centres [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+  }
+  set farthest 0
+  set farthest_at ""
+  set step [expr { 2 * $dbu }]
+  foreach placement_row [$block getRows] {
+    set rbox [$placement_row getBBox]
+    set y [expr { ([$rbox yMin] + [$rbox yMax]) / 2 }]
+    for { set x [$rbox xMin] } { $x <= [$rbox xMax] } { incr x $step } {
+      set nearest ""
+      foreach centre $centres {
+        set distance [expr { abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) }]
+        if { $nearest == "" || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      if { $nearest == "" } {
+        set nearest [expr { 1000 * $dbu }]
+      }
+      if { $nearest > $farthest } {
+        set farthest $nearest
+        set farthest_at [format "(%.1f, %.1f)" [microns $x] [microns $y]]
+      }
+    }
+  }
+  verdict "spare reach" [expr { [llength $centres] > 0 && [microns $farthest] <= 25.0 }] \
+    [format "farthest row point %.1f um from a cluster at %s, at most 25 um" [microns $farthest] $farthest_at]
+}
 
 puts "check_floorplan: $failures failed"
 exit [expr { $failures > 0 ? 1 : 0 }]

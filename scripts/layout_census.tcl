@@ -110,6 +110,8 @@ foreach inst [$block getInsts] {
   set kind   [cell_kind $master]
   if { $kind == "macro" } {
     set row macros
+  } elseif { [regexp {^spare_} $name] } {
+    set row spares
   } elseif { $type == "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]] } {
     set row fillers
   } elseif { $type == "CORE_WELLTAP" } {
@@ -315,6 +317,7 @@ set labels {
   port_buffers   "port buffers"
   eco            "ECO cells"
   ties           "tie cells"
+  spares         "spare cells"
 }
 set row_cells [dict create]
 foreach {row label} $labels {

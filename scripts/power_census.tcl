@@ -399,6 +399,9 @@ proc group_of { name master } {
   if { [regexp {^(FILLER|DECAP|TAPCELL)} $cell] } {
     return [list "filler, decap and tap cells" physical 9]
   }
+  if { [regexp {^spare_} $name] } {
+    return [list "spare cells" spares "8 s"]
+  }
   if { $role == "gate" } {
     # The clock gate wrapper names its cell u_icg.
     if { [regexp {\.u_icg$} $name] } {
@@ -447,6 +450,7 @@ set class_labels {
   hold          "hold buffers"
   port_buffers  "port buffers"
   combinational "combinational"
+  spares        "spare cells"
   physical      "filler, decap and tap cells"
 }
 
