@@ -8,10 +8,10 @@ SPACE       := $(EMPTY) $(EMPTY)
 COMMA       := ,
 
 # Layout variant: base builds releases 1.0 and 1.1 from rtl/, 1g25 the
-# 1.25 GHz grade of release 2.0 from release 1.1's patched sources, and
-# 1g25lp release 2.1 from those sources with the clock gating patch on top,
-# each in a build folder of its own. The constraints read the grade from
-# RXDF_GRADE.
+# 1.25 GHz grade of release 2.0 from release 1.1's patched sources, 1g25lp
+# release 2.1 from those sources with the clock gating patch on top, and
+# 1g25n release 3.0, the narrow die, from release 2.1's sources, each in a
+# build folder of its own. The constraints read the grade from RXDF_GRADE.
 VARIANT     ?= base
 ECO_BUILD   := $(abspath build/eco)
 ECO_SOURCE  := build/eco/source
@@ -33,8 +33,13 @@ FLOW_BUILD  := $(abspath build/1g25lp)
 RTL_FILES   ?= $(addprefix $(POWER_SOURCE)/,$(RTL_ORDER))
 SOURCE_KEY  := $(POWER_BUILD)/design.json
 export RXDF_GRADE := 1g25
+else ifeq ($(VARIANT),1g25n)
+FLOW_BUILD  := $(abspath build/1g25n)
+RTL_FILES   ?= $(addprefix $(POWER_SOURCE)/,$(RTL_ORDER))
+SOURCE_KEY  := $(POWER_BUILD)/design.json
+export RXDF_GRADE := 1g25
 else
-$(error VARIANT must be base, 1g25 or 1g25lp)
+$(error VARIANT must be base, 1g25, 1g25lp or 1g25n)
 endif
 FLOW_SDC    ?= constraints/rxdf.sdc
 OFFSETS_SDC := constraints/offsets.sdc
@@ -53,9 +58,10 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/
 CELL_LEFS   := $(LAYOUT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 FLOORPLAN_INPUTS := flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                    flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
+                    flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl \
+                    $(if $(filter 1g25n,$(VARIANT)),flow/spare_cells.tcl)
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/export.tcl
-GROUTE_INPUTS    := flow/global_route.tcl flow/report_timing.tcl
+GROUTE_INPUTS    := flow/global_route.tcl flow/report_timing.tcl flow/route_prepare.tcl tools/estimate_rules.tcl
 CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl $(OFFSETS_SDC) \
                     tools/trunk_routing.tcl tools/estimate_rules.tcl
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl flow/route_fix.tcl tools/estimate_rules.tcl
@@ -63,7 +69,7 @@ FINAL_INPUTS     := flow/final_prepare.tcl
 
 .PHONY: all synth floorplan place groute images cts route gds eco eco-source power-source grade-design check-lef check-lef-bad eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
-        check-cells-bad check-scan check-scan-bad census census-bad power-census power-census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
+        check-cells-bad check-scan check-scan-bad spare-cells spare-cells-bad census census-bad power-census power-census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
 
 # ----------------------------------------------------------------------------
@@ -178,10 +184,16 @@ $(ROUTED_DB): $(FLOW_BUILD)/route.key $(CTS_DB)
 	grep -E "^Route fix: (0 violations|.*no violation left)" $(ORFS_LOGS)/5_4_route_fix.log
 
 # Overflowed gcell edges of the final global route, by zone, layer and net
+# A final global route with no overflow leaves no report, which the route's
+# log must then confirm.
 congestion-edges: $(ROUTED_DB)
-	$(call run_layout_script,scripts/congestion_edges.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/5_1_grt.odb \
+	@if [ ! -f $(ORFS_REPORTS)/congestion_post_recover_power.rpt ]; then \
+	  if $(call global_route_clean,$(ORFS_LOGS)/5_1_grt.log); then \
+	    echo "Congestion edges: no report, and the final global route overflowed no edge" | tee $(FLOW_BUILD)/congestion_edges.txt; \
+	  else echo "Congestion edges: no report, and the route's log does not show a clean final route"; exit 1; fi; \
+	else $(call run_layout_script,scripts/congestion_edges.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/5_1_grt.odb \
 	  EDGE_REPORT=$(ORFS_REPORTS)/congestion_post_recover_power.rpt EDGE_GUIDES=$(ORFS_RESULTS)/route.guide \
-	  EDGE_CONFIG=flow/config.mk EDGE_OUT=$(FLOW_BUILD)/congestion_edges.txt)
+	  EDGE_CONFIG=flow/config.mk EDGE_OUT=$(FLOW_BUILD)/congestion_edges.txt); fi
 
 # ----------------------------------------------------------------------------
 # Final DEF, netlist and GDS
@@ -238,11 +250,16 @@ $(POWER_BUILD)/design.json: $(POWER_BUILD)/source.key
 
 # A grade's design file is that of the release it builds on, with the
 # grade's clocks in its clocks and bench runs: release 1.1's for release 2.0,
-# and the clock gating sources' for release 2.1.
-GRADE_DESIGN := build/1g25/design.json
-POWER_DESIGN := build/1g25lp/design.json
+# and the clock gating sources' for releases 2.1 and 3.0.
+GRADE_DESIGN  := build/1g25/design.json
+POWER_DESIGN  := build/1g25lp/design.json
+NARROW_DESIGN := build/1g25n/design.json
 
-grade-design: $(GRADE_DESIGN) $(POWER_DESIGN)
+grade-design: $(GRADE_DESIGN) $(POWER_DESIGN) $(NARROW_DESIGN)
+
+$(NARROW_DESIGN): $(POWER_BUILD)/design.json scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $< $@
 
 $(GRADE_DESIGN): $(ECO_BUILD)/design.json scripts/grade_design.py
 	mkdir -p $(dir $@)
@@ -307,7 +324,7 @@ layout-image: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # The views and the checks below read release 1.1's ECO layout, or release
 # 1.0's with LAYOUT=base. Both share the placement and the scan chains.
-ifneq ($(filter 1g25 1g25lp,$(VARIANT)),)
+ifneq ($(filter 1g25 1g25lp 1g25n,$(VARIANT)),)
 LAYOUT         := $(VARIANT)
 else
 LAYOUT         ?= eco
@@ -381,17 +398,27 @@ check-views-bad: $(VIEWS_CHECK)/block_slow.tsv
 	else echo "the read-back failed on the FF model at SS, as it must"; fi
 
 # The grade's LEF must keep release 1.0's outline and pins, which make views
-# LAYOUT=base writes. The bad case moves one pin by one M4 pitch.
+# LAYOUT=base writes. The bad case moves one pin by one M4 pitch, or on
+# release 3.0's new outline swaps two neighbouring stream pins.
 REFERENCE_LEF := $(abspath build/flow)/views/base/rxdf.lef
+
+# Release 3.0 has a new outline, so its pins keep only their names, layers,
+# edges and order along each edge.
+LEF_CHECK_ARGS := $(if $(filter 1g25n,$(LAYOUT)),--new-outline)
 
 check-lef: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
 	@test -f $(REFERENCE_LEF) || { echo "No release 1.0 LEF at $(REFERENCE_LEF): make views LAYOUT=base"; exit 1; }
-	python3 scripts/lef_pins.py $(VIEWS_DIR)/rxdf.lef $(REFERENCE_LEF)
+	python3 scripts/lef_pins.py $(VIEWS_DIR)/rxdf.lef $(REFERENCE_LEF) $(LEF_CHECK_ARGS)
 
 check-lef-bad: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
+ifeq ($(LAYOUT),1g25n)
+	@sed -e 's/s_axis_tdata\[0\]/SWAPPED/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/SWAPPED/s_axis_tdata[1]/g' \
+	  $(VIEWS_DIR)/rxdf.lef > $(VIEWS_CHECK)/rxdf_moved_pin.lef
+else
 	@awk '/^  PIN / { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.072; $$4 += 0.072; moved = 1 } { print }' \
 	  $(VIEWS_DIR)/rxdf.lef > $(VIEWS_CHECK)/rxdf_moved_pin.lef
-	@if python3 scripts/lef_pins.py $(VIEWS_CHECK)/rxdf_moved_pin.lef $(VIEWS_DIR)/rxdf.lef; then \
+endif
+	@if python3 scripts/lef_pins.py $(VIEWS_CHECK)/rxdf_moved_pin.lef $(VIEWS_DIR)/rxdf.lef $(LEF_CHECK_ARGS); then \
 	  echo "lef_pins passed a LEF with a moved pin"; exit 1; \
 	else echo "lef_pins failed on the moved pin, as it must"; fi
 
@@ -400,21 +427,25 @@ check-lef-bad: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
 # ----------------------------------------------------------------------------
 # The patched sources are made first. The independent layouts then build
 # side by side at their pinned thread counts: release 1.0 with its ECO in one
-# lane, and the two grades, which read the patched sources, one after the
+# lane, and the three layouts that read the patched sources one after the
 # other in the second.
-# The project's own checks run next, on each of the four layouts, since
+# The project's own checks run next, on each of the five layouts, since
 # sign-off copies a layout at its start but reads the netlists and the GDS
-# later on. The four-state checks of release 1.1 and of the grades run on
-# their patched sources. Every check runs, and any failure fails the target.
-# The four sign-off runs go in two lanes side by side, each run at a pinned
-# share of the cores and with its own folder.
+# later on. The four-state checks of release 1.1 and later run on their
+# patched sources. Every check runs, and any failure fails the target.
+# The five sign-off runs then share the cores as a pool of SIGNOFF_LANES
+# runs at SIGNOFF_CORES threads each, longest first, each with its own
+# folder, log, exit status and start and end times.
 # RECORD=--record renews the figures of runs/signoff.csv; without it sign-off
 # holds every release to them.
 OWN_CHECKS    := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
 RECORD        ?=
-SIGNOFF_CORES := 7
+SIGNOFF_LANES ?= 3
+SIGNOFF_CORES ?= 5
+# Run folder and configuration, longest run first
+SIGNOFF_RUNS  := 1g25lp:rxdf_1g25lp 1g25n:rxdf_1g25n 1g25:rxdf_1g25 eco:rxdf_eco full:rxdf
 
-.PHONY: layouts-base layouts-grades
+.PHONY: layouts-base layouts-grades signoff-runs
 # Each layout builds serially inside, since the flow's stages share files.
 layouts-base:
 	$(MAKE) --no-print-directory -j1 VARIANT=base $(FINAL_GDS) $(ECO_GDS) $(ECO_NETLIST)
@@ -422,34 +453,46 @@ layouts-base:
 layouts-grades:
 	$(MAKE) --no-print-directory -j1 VARIANT=1g25 gds grade-design
 	$(MAKE) --no-print-directory -j1 VARIANT=1g25lp gds
+	$(MAKE) --no-print-directory -j1 VARIANT=1g25n gds
 
-# $(1) configuration, $(2) run folder; the exit status goes beside the log
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff/$(2) \
-              > build/signoff/$(2).log 2>&1; echo $$? > build/signoff/$(2).status
+# $(1) run folder, $(2) configuration
+define signoff_run
+	date +%s > build/signoff/$(1).time; \
+	signoff run signoff/$(2).toml -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff/$(1) \
+	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; \
+	date +%s >> build/signoff/$(1).time
+endef
+
+signoff-runs:
+	@mkdir -p build/signoff
+	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_LANES) -I RUN bash -c \
+	  'run=RUN; run=$${run%%:*}; config=RUN; config=$${config#*:}; $(call signoff_run,$$run,$$config)'
+	@status=0; for entry in $(SIGNOFF_RUNS); do \
+	  run=$${entry%%:*}; \
+	  echo "==== signoff ($$run), $$(( ($$(tail -1 build/signoff/$$run.time) - $$(head -1 build/signoff/$$run.time)) / 60 )) min"; \
+	  tail -n 45 build/signoff/$$run.log; \
+	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
+	done; exit $$status
 
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base eco-source power-source
 	$(MAKE) --no-print-directory -j2 layouts-base layouts-grades
 	@status=0; \
-	for layout in base eco 1g25 1g25lp; do \
+	for layout in base eco 1g25 1g25lp 1g25n; do \
 	  settings="VARIANT=base LAYOUT=$$layout XCHECK_SOURCE=."; \
 	  if [ $$layout = eco ]; then settings="VARIANT=base LAYOUT=eco XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
 	  if [ $$layout = 1g25 ]; then settings="VARIANT=1g25 XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
 	  if [ $$layout = 1g25lp ]; then settings="VARIANT=1g25lp XCHECK_SOURCE=$(POWER_SOURCE)"; fi; \
-	  for check in $(OWN_CHECKS); do \
+	  if [ $$layout = 1g25n ]; then settings="VARIANT=1g25n XCHECK_SOURCE=$(POWER_SOURCE)"; fi; \
+	  checks="$(OWN_CHECKS)"; \
+	  if [ $$layout = 1g25n ]; then checks="$$checks spare-cells"; fi; \
+	  for check in $$checks; do \
 	    echo "==== $$check ($$layout)"; \
 	    if $(MAKE) --no-print-directory $$check $$settings; then echo "==== $$check ($$layout): passed"; \
 	    else echo "==== $$check ($$layout): failed"; status=1; fi; \
 	  done; \
 	done; \
-	mkdir -p build/signoff; \
-	( $(call signoff_run,rxdf,full); $(call signoff_run,rxdf_1g25,1g25) ) & \
-	( $(call signoff_run,rxdf_eco,eco); $(call signoff_run,rxdf_1g25lp,1g25lp) ) & \
-	wait; \
-	for run in full eco 1g25 1g25lp; do \
-	  echo "==== signoff ($$run)"; tail -n 45 build/signoff/$$run.log; \
-	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -462,7 +505,8 @@ early: $(PLACED_DB)
 	signoff run signoff/rxdf.toml --early $(PLACED_DEF) --out build/signoff/early
 
 check-floorplan: $(PLACED_DB)
-	$(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(PLACED_DB) CHECK_CONFIG=flow/config.mk)
+	$(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(PLACED_DB) CHECK_CONFIG=flow/config.mk \
+	  CHECK_VARIANT=$(VARIANT))
 
 # The case holds a layout that breaks the targets; the check must fail on it.
 check-floorplan-bad:
@@ -470,6 +514,13 @@ check-floorplan-bad:
 	  CHECK_CONFIG=tests/cases/floorplan_bad/config.mk CHECK_LEF="$(LAYOUT_LEFS)"); then \
 	  echo "check_floorplan passed a layout that breaks the targets"; exit 1; \
 	else echo "check_floorplan failed on the bad case, as it must"; fi
+	@mkdir -p $(FLOW_BUILD); \
+	if $(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=tests/cases/floorplan_bad/rxdf_bad.def \
+	  CHECK_CONFIG=flow/config.mk CHECK_LEF="$(LAYOUT_LEFS)" CHECK_VARIANT=1g25n) > $(FLOW_BUILD)/floorplan_bad_narrow.log 2>&1; then \
+	  echo "check_floorplan passed the bad case against release 3.0's targets"; exit 1; fi; \
+	grep -E "^FAIL (outline|spare)" $(FLOW_BUILD)/floorplan_bad_narrow.log || \
+	  { echo "check_floorplan failed the bad case, but not on release 3.0's outline and spares"; exit 1; }; \
+	echo "check_floorplan failed the bad case against release 3.0's outline and spares, as it must"
 
 ci-flow: $(PLACED_DB)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_ci_checks \
@@ -597,6 +648,19 @@ check-scan-bad: $(LAYOUT_DEF)
 	  $(LAYOUT_RESULTS)/6_final.v $(SCAN_DIR)-bad/rxdf_scan_tb.sv); then \
 	  echo "the scan shift passed a wrong chain map"; exit 1; \
 	else echo "the scan shift failed on the bad case, as it must"; fi
+
+# Spare cells of release 3.0 by type and place, and the nearest unused one
+# of each type to SPARE_POINT (x and y in um). The bad case holds a spare
+# whose input is left open.
+SPARE_POINT ?= 120 36
+
+spare-cells: $(LAYOUT_DEF)
+	python3 scripts/spare_cells.py $(LAYOUT_DEF) $(SPARE_POINT) --lef $(CELL_LEFS)
+
+spare-cells-bad:
+	@if python3 scripts/spare_cells.py tests/cases/spare_bad/rxdf_spares.def 10 10 --lef $(CELL_LEFS); then \
+	  echo "spare_cells passed a spare with an open input"; exit 1; \
+	else echo "spare_cells failed on the open input, as it must"; fi
 
 # The checks of every landing, in scripts/ci.sh
 .PHONY: ci

@@ -34,6 +34,12 @@ grade_function=$!
 signoff run signoff/rxdf_1g25lp.toml --only lock,design,bench --out build/signoff/ci-1g25lp > build/signoff/ci-1g25lp.log 2>&1 &
 power_function=$!
 
+# Release 3.0: its lock, and its floorplan through global placement, beside
+# release 1.0's flow
+step lock-1g25n signoff run signoff/rxdf_1g25n.toml --only lock --out build/signoff/ci-1g25n
+( make VARIANT=1g25n place && make VARIANT=1g25n check-floorplan ) > build/signoff/ci-narrow.log 2>&1 &
+narrow_floorplan=$!
+
 # Function: lock, design, bench, mutants and coverage
 function_checks=lock,design,bench,mutants,coverage
 step function signoff run signoff/rxdf.toml --only "$function_checks" --out build/signoff/ci-function
@@ -62,6 +68,17 @@ finish() {
     failed=$((failed + 1))
   fi
 }
+
+echo "==== floorplan-1g25n: make VARIANT=1g25n place check-floorplan"
+if wait "$narrow_floorplan"; then
+  sed -n '/^PASS\|^FAIL\|chain /p' build/signoff/ci-narrow.log
+  echo "==== floorplan-1g25n: passed"
+  passed=$((passed + 1))
+else
+  tail -40 build/signoff/ci-narrow.log
+  echo "==== floorplan-1g25n: failed"
+  failed=$((failed + 1))
+fi
 
 finish eco "$eco_function" rxdf_eco
 finish 1g25 "$grade_function" rxdf_1g25
