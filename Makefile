@@ -184,13 +184,11 @@ $(ROUTED_DB): $(FLOW_BUILD)/route.key $(CTS_DB)
 	grep -E "^Route fix: (0 violations|.*no violation left)" $(ORFS_LOGS)/5_4_route_fix.log
 
 # Overflowed gcell edges of the final global route, by zone, layer and net
-# A final global route with no overflow leaves no report, which the route's
-# log must then confirm.
+# A final global route with no overflow leaves no report, or one that holds
+# the markers of an earlier route, so the route's log decides first.
 congestion-edges: $(ROUTED_DB)
-	@if [ ! -f $(ORFS_REPORTS)/congestion_post_recover_power.rpt ]; then \
-	  if $(call global_route_clean,$(ORFS_LOGS)/5_1_grt.log); then \
-	    echo "Congestion edges: no report, and the final global route overflowed no edge" | tee $(FLOW_BUILD)/congestion_edges.txt; \
-	  else echo "Congestion edges: no report, and the route's log does not show a clean final route"; exit 1; fi; \
+	@if $(call global_route_clean,$(ORFS_LOGS)/5_1_grt.log); then \
+	  echo "Congestion edges: the final global route overflowed no edge" | tee $(FLOW_BUILD)/congestion_edges.txt; \
 	else $(call run_layout_script,scripts/congestion_edges.tcl,LAYOUT_DESIGN=$(ORFS_RESULTS)/5_1_grt.odb \
 	  EDGE_REPORT=$(ORFS_REPORTS)/congestion_post_recover_power.rpt EDGE_GUIDES=$(ORFS_RESULTS)/route.guide \
 	  EDGE_CONFIG=flow/config.mk EDGE_OUT=$(FLOW_BUILD)/congestion_edges.txt); fi
