@@ -58,7 +58,7 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/
 CELL_LEFS   := $(LAYOUT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 FLOORPLAN_INPUTS := flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                    flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl \
+                    flow/pins.tcl flow/port_order.tcl flow/macro_place.tcl flow/pdn.tcl \
                     $(if $(filter 1g25n,$(VARIANT)),flow/spare_cells.tcl)
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/export.tcl
 GROUTE_INPUTS    := flow/global_route.tcl flow/report_timing.tcl flow/route_prepare.tcl tools/estimate_rules.tcl

@@ -106,6 +106,30 @@ if { [llength $spare_flops] > 0 } {
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
+# A buffer at a port's pin, between the port and the cells on its net
+proc port_buffer { bterm master } {
+  set block [ord::get_db_block]
+  set net   [$bterm getNet]
+  set name  [string map {[ _ ] ""} [$bterm getName]]
+  set inst  [odb::dbInst_create $block $master "port_buffer_$name"]
+  set out   [odb::dbNet_create $block "port_buffer_${name}_net"]
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  lassign [$bterm getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+
 # Every input that reaches logic directly gets a buffer at its pin, as sign-off
 # asks of each port that switches. Placement leaves ports bare, and only the
 # hold repair later puts buffers on some of them. The buffers are kept from
@@ -133,19 +157,7 @@ foreach bterm [$block getBTerms] {
   if { !$bare } {
     continue
   }
-  set name [string map {[ _ ] ""} [$bterm getName]]
-  set inst [odb::dbInst_create $block $master "port_buffer_$name"]
-  set out  [odb::dbNet_create $block "port_buffer_${name}_net"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $out
-  lassign [$bterm getFirstPinLocation] found x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
+  port_buffer $bterm $master
   incr count
 }
 
@@ -169,17 +181,7 @@ if { [info exists ::env(PORT_BUFFER_OUTPUTS)] } {
     if { $driver == "" || [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] } {
       continue
     }
-    set name [string map {[ _ ] ""} [$bterm getName]]
-    set inst [odb::dbInst_create $block $master "port_buffer_$name"]
-    set out  [odb::dbNet_create $block "port_buffer_${name}_net"]
-    $bterm disconnect
-    $bterm connect $out
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $out
-    lassign [$bterm getFirstPinLocation] found x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+    port_buffer $bterm $master
     incr outputs
   }
 }

@@ -10,27 +10,7 @@ set core_ux [expr { double([$core xMax]) / $dbu }]
 set core_uy [expr { double([$core yMax]) / $dbu }]
 set core_width [expr { $core_ux - $core_lx }]
 
-# Ports of an interface, single bits first, then buses in bit order.
-proc interface_ports { pattern } {
-  set singles {}
-  set buses {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if { ![string match $pattern $name] } {
-      continue
-    }
-    if { [regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] } {
-      lappend buses [list $bus $bit $name]
-    } else {
-      lappend singles $name
-    }
-  }
-  set ordered [lsort $singles]
-  foreach entry [lsort -index 1 -integer [lsort -index 0 $buses]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
+source $::env(DESIGN_DIR)/port_order.tcl
 
 # Spreads ports evenly along one edge between two coordinates.
 proc spread_pins { ports edge layer from to } {

@@ -5,6 +5,7 @@
 # CHECK_CONFIG. Prints one line per item and exits 1 if any fails.
 
 source [file join [file dirname [info script]] .. flow scan_cells.tcl]
+source [file join [file dirname [info script]] .. flow port_order.tcl]
 
 if { [file extension $::env(CHECK_DESIGN)] == ".def" } {
   foreach lef $::env(CHECK_LEF) {
@@ -252,27 +253,6 @@ foreach {pattern side} $sides {
 # Order along each edge: single bits first, then buses in bit order, and on
 # the west edge scan and test at the south end, clocks and resets, then the
 # register port.
-proc interface_ports { pattern } {
-  set singles {}
-  set buses {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if { ![string match $pattern $name] } {
-      continue
-    }
-    if { [regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] } {
-      lappend buses [list $bus $bit $name]
-    } else {
-      lappend singles $name
-    }
-  }
-  set ordered [lsort $singles]
-  foreach entry [lsort -index 1 -integer [lsort -index 0 $buses]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
 set edge_orders [list \
   south [interface_ports s_axis_*] \
   north [interface_ports col_*] \
