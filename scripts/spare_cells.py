@@ -18,17 +18,20 @@ PREFIX = "spare_"
 CLOCK_PIN = "CLK"
 
 
+def open_input(path):
+    try:
+        return open(path)
+    except OSError as error:
+        print(f"FAIL spare cells: {error}")
+        sys.exit(2)
+
+
 def read_lefs(paths):
     pins = {}
     for path in paths:
         macro = None
         pin = None
-        try:
-            handle = open(path)
-        except OSError as error:
-            print(f"FAIL spare cells: {error}")
-            sys.exit(2)
-        with handle:
+        with open_input(path) as handle:
             for line in handle:
                 words = line.split()
                 if not words:
@@ -56,12 +59,7 @@ def read_def(path):
     nets = {}
     section = None
     text = ""
-    try:
-        handle = open(path)
-    except OSError as error:
-        print(f"FAIL spare cells: {error}")
-        sys.exit(2)
-    with handle:
+    with open_input(path) as handle:
         for line in handle:
             if units is None:
                 match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
