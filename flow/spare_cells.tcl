@@ -29,7 +29,6 @@ set row_cells {}
 for { set index 0 } { $index < $rows_per_cluster } { incr index } {
   lappend row_cells {}
 }
-set index 0
 foreach entry [lsort -index 1 -command { apply {{a b} {
   expr { [$b getWidth] - [$a getWidth] } } }} $contents] {
   set shortest 0
@@ -50,14 +49,12 @@ foreach entry [lsort -index 1 -command { apply {{a b} {
 # ----------------------------------------------------------------------------
 set keepouts {}
 set channels {}
-set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box  [$inst getBBox]
     set halo [$inst getHalo]
     lappend keepouts [list [expr { [$box xMin] - [$halo xMin] }] [expr { [$box yMin] - [$halo yMin] }] \
       [expr { [$box xMax] + [$halo xMax] }] [expr { [$box yMax] + [$halo yMax] }]]
-    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 foreach blockage [$block getBlockages] {
