@@ -45,6 +45,22 @@ rxdf_1g25lp,setup_slack_ns,0.068197
 rxdf_1g25lp,synth_cells,44358
 rxdf_1g25lp,timed_endpoints,46428
 rxdf_1g25lp,wire_length_um,522725
+rxdf_1g25n,bench_input_stall_cycles,0
+rxdf_1g25n,bench_otuc4_frame_cycles,956
+rxdf_1g25n,cell_area_um2,8290.42
+rxdf_1g25n,cell_power_mw,31.7919
+rxdf_1g25n,core_area_um2,16599.3
+rxdf_1g25n,die_area_um2,17996.2
+rxdf_1g25n,excepted_endpoints,608
+rxdf_1g25n,exceptions,14
+rxdf_1g25n,hold_slack_ns,0.010286
+rxdf_1g25n,max_delays_ns,0.8
+rxdf_1g25n,period_ns,0.8
+rxdf_1g25n,power_mw,66.4696
+rxdf_1g25n,setup_slack_ns,0.0706
+rxdf_1g25n,synth_cells,44358
+rxdf_1g25n,timed_endpoints,46428
+rxdf_1g25n,wire_length_um,472742
 rxdf_eco,bench_input_stall_cycles,0
 rxdf_eco,bench_otuc4_frame_cycles,956
 rxdf_eco,cell_area_um2,8235.25
