@@ -198,13 +198,19 @@ set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 
 # A SPEF of another layout leaves most drivers without parasitics. Tie cells
-# and unloaded outputs account for a few.
+# and unloaded outputs account for a few, and every spare cell for one.
 with_output_to_variable text { report_parasitic_annotation }
 if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated] } {
   stop "no count of unannotated drivers from the timer"
 }
 set net_count [llength [$block getNets]]
-if { $unannotated > 0.01 * $net_count } {
+set spare_count 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_count
+  }
+}
+if { $unannotated - $spare_count > 0.01 * $net_count } {
   stop "$unannotated drivers of $net_count nets have no parasitics from [file tail $spef]"
 }
 
