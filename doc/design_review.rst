@@ -388,12 +388,12 @@ x = 92.5 um), pin pitches, channel exits, hold-fix (3.70%) and IR budget
 |     |          | and a trial of the logic and layout       | tree. The trial adds the timing group.    | gates and ties carry dont_touch           |
 |     |          | groups alone would not show it.           |                                           |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
-| S2  | serious  | Over the macros M6 is the only horizontal | The global route takes M6 over each macro | make congestion-edges and                 |
-|     |          | layer. Its 525 tracks in the row less 14  | at full capacity, since no cell pin lies  | scripts/row_crossings.py on the first     |
-|     |          | straps and the 0.25 adjustment leave 330, | there (worst cut 396 of 441, 90%). The    | global route and the final layout of      |
-|     |          | against 396 nets at the bank 0 and 1      | straps stay (run grade-m6). The count is  | release 3.0; the pending row while the    |
-|     |          | channel in release 2.1 (120%). The plan   | made again on the first global route.     | east zone overflows                       |
-|     |          | took that demand as given.                |                                           |                                           |
+| S2  | serious  | Over the macros M6 is the only horizontal | M6 reaches no cell pin, so the global     | make congestion-edges and                 |
+|     |          | layer. Its 525 tracks in the row less 14  | route takes it at an adjustment of 0.10   | scripts/row_crossings.py on the first     |
+|     |          | straps and the 0.25 adjustment leave 330, | instead of 0.25 (about 397 of 441 tracks  | global route and the final layout of      |
+|     |          | against 396 nets at the bank 0 and 1      | over the row). The straps stay (run       | release 3.0; the pending row while the    |
+|     |          | channel in release 2.1 (120%). The plan   | grade-m6). The count is made again on the | east zone overflows                       |
+|     |          | took that demand as given.                | first global route.                       |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
 | S3  | moderate | The band above the row is 5,146 um2 and   | Section 15.2 gives the band's demand per  | global route of the first placement of    |
 |     |          | would hold about 3,914 um2, 73 to 76%,    | layer (about 75% on M4, 73% on M6). No    | release 3.0, congestion picture           |
@@ -422,3 +422,41 @@ x = 92.5 um), pin pitches, channel exits, hold-fix (3.70%) and IR budget
 |     |          | the south-west corner leaves the          |                                           |                                           |
 |     |          | north-east corner 25.8 um from a cluster. |                                           |                                           |
 +-----+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+
+The state of each cover on release 3.0's final layout (run narrow-f, built
+again by run release-3.0) is given below.
+
++-----+-------------------------------------------------------------------------+
+| ID  | Result                                                                  |
++=====+=========================================================================+
+| S1  | The 116 spare flops are clocked and sign-off's timing, structure,       |
+|     | equivalence and rtl checks passed with them (run release-3.0), with no  |
+|     | entry for the spares. The trial of narrow-d found a fault of the        |
+|     | project's own instead: tie nets named like their tie cells, which the   |
+|     | netlist reader refused (*Run record: release 3.0, the narrow die*,      |
+|     | section 4).                                                             |
++-----+-------------------------------------------------------------------------+
+| S2  | With M6 at an adjustment of 0.10 the global route of the placement and  |
+|     | the final one overflow no edge (runs narrow-c to narrow-f), and         |
+|     | detailed routing ends with no violation. Full capacity over the macros  |
+|     | alone could not be set, since the router's region adjustment only cuts  |
+|     | capacity (run narrow-b). R10 is met on release 3.0.                     |
++-----+-------------------------------------------------------------------------+
+| S3  | The final layout fills 66.8% of the core, and no edge of the band       |
+|     | overflowed. On the final route guides (scripts/row_crossings.py) a cut  |
+|     | through the band carries at most 991 nets (release 2.1: 966) and M6     |
+|     | over the row at most 428 (396), at the channel of banks 2 and 3. The    |
+|     | band's demand per layer was not measured separately.                    |
++-----+-------------------------------------------------------------------------+
+| S4  | The floorplan check passes 62.17% against 62.1% and the outline of      |
+|     | 247.32 by 72.765 um, and fails the bad case on both.                    |
++-----+-------------------------------------------------------------------------+
+| S5  | The spare flops are SDFHx1 off the chains; the 16 chains shift as sent  |
+|     | and hold 10,807 flops, as in release 2.1.                               |
++-----+-------------------------------------------------------------------------+
+| S6  | Insertion 248.5, 285.8 and 242.5 ps, below release 2.1's; clk_cfg was   |
+|     | balanced with 7 delay buffers.                                          |
++-----+-------------------------------------------------------------------------+
+| S7  | 29 clusters, 105.7 um2, 1.27% of the final standard-cell area, the      |
+|     | farthest row point 25.0 um from a cluster.                              |
++-----+-------------------------------------------------------------------------+
