@@ -418,7 +418,7 @@ else
 endif
 	@if python3 scripts/lef_pins.py $(VIEWS_CHECK)/rxdf_moved_pin.lef $(VIEWS_DIR)/rxdf.lef $(LEF_CHECK_ARGS); then \
 	  echo "lef_pins passed a LEF with a moved pin"; exit 1; \
-	else echo "lef_pins failed on the moved pin, as it must"; fi
+	else echo "lef_pins failed on the altered LEF, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Sign-off

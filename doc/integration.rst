@@ -910,3 +910,184 @@ section 5.4 describes. All 40 figures matched at SS (largest difference
 2.9 ps, s_axil_rready setup) and at FF (1.1 ps, s_axil_rready setup), and
 the bad case failed on 44 items. The GDS, the netlist and the shift-mode SDC
 were not read back, as in release 2.0.
+
+8. Release 3.0, the narrow die
+==============================
+
+Release 3.0 is release 2.1 in a shorter die for the narrower DSP slice
+(*RXDF design plan*, section 15). Its function, clocks, port budgets and
+power limits are release 2.1's, so sections 6.1, 6.5 and 6.7 apply as they
+stand, and its ports and their order along each edge are release 1.0's. Its
+figures come from the kept layout (run narrow-f, *Run record: release 3.0,
+the narrow die*), which run release-3.0 built again from a clean checkout
+and signed off.
+
+8.1 Outline and pins
+--------------------
+
+The die is 247.32 by 72.765 um (17,996 um2), with the core at (2.16, 2.16)
+to (245.16, 70.47) um. The block abuts the decoder on the south edge and
+the framer on the north edge as before, over a long edge 43.74 um shorter.
+Each pin keeps its name, layer and edge, and the pins of each edge keep
+release 1.0's order. They are spaced afresh along the shorter edges, as the
+table gives.
+
++----------------+------+-------+-------+------------------------+----------+
+| Interface      | Edge | Layer | Pins  | Span                   | Pitch    |
++================+======+=======+=======+========================+==========+
+| s_axis_*       | S    | M5    | 516   | x = 26.508 to 90.492   | 0.124 um |
++----------------+------+-------+-------+------------------------+----------+
+| col_*          | N    | M5    | 520   | x = 135.900 to 245.052 | 0.210 um |
++----------------+------+-------+-------+------------------------+----------+
+| scan_*,        | W    | M4    | 34    | y = 2.460 to 22.332    | 0.602 um |
+| test_mode      |      |       |       |                        |          |
++----------------+------+-------+-------+------------------------+----------+
+| clk_*, rst_*   | W    | M4    | 6     | y = 30.348 to 38.892   | 1.709 um |
++----------------+------+-------+-------+------------------------+----------+
+| s_axil_*, irq  | W    | M4    | 107   | y = 43.260 to 70.332   | 0.255 um |
++----------------+------+-------+-------+------------------------+----------+
+
+Positions are pin centres. The LEF of the views gives every shape. Sign-off
+compared the ports and the pin order with release 1.0's final layout, and
+``make check-lef VARIANT=1g25n`` found release 1.0's names, layers, edges
+and order in the LEF, with the size and the positions new by design. The
+chip's floorplan must move the decoder's and the framer's pins to match,
+since the column pins now end 43.74 um further west on a shorter edge.
+
+8.2 Clocks
+----------
+
+The clock report (``make check-clocks VARIANT=1g25n``) measures each tree
+at SS as section 2.2 describes. Its figures are given below.
+
+=======  =====  =========  ==============  =========
+Clock    Sinks  Mean (ps)  Insertion (ps)  Skew (ps)
+=======  =====  =========  ==============  =========
+clk_dsp  5694   238.4      248.5           26.2
+clk_otn  5154   272.1      285.8           34.3
+clk_cfg  211    240.3      242.5           4.0
+=======  =====  =========  ==============  =========
+
+The sinks include the 116 spare flops. The write clocks of the ten register
+files keep their offset of -40 ps, realized at -43.4 to -45.9 ps.
+Sign-off's mean arrival over all registers, which the budgets count from,
+is given below for mode func.
+
+=======  ==========  ==========  ==========
+Clock    SS (ps)     TT (ps)     FF (ps)
+=======  ==========  ==========  ==========
+clk_dsp  216.5       158.0       125.6
+clk_otn  254.7       192.5       158.0
+clk_cfg  224.1       165.1       132.2
+=======  ==========  ==========  ==========
+
+Against release 2.1 the block's clk_dsp pin is a sink that is 41.9 ps
+earlier at SS and 30.0 ps earlier at FF, clk_otn 21.5 and 13.1 ps earlier,
+and clk_cfg 32.1 and 19.5 ps earlier. A top that keeps release 2.1's balance
+gains these differences in the port budgets in one direction and loses them
+in the other, so it must be balanced again to the figures above.
+
+Inside the block clk_cfg is balanced to clk_dsp again, at 224.1 against
+216.5 ps mean at SS. ``make cfg-window VARIANT=1g25n`` timed the final
+layout as section 2.4 describes. At FF the worst paths leave +22.9 ps of
+hold from clk_cfg to clk_dsp (u_dsp_events.clear_seen_q) and +37.7 ps from
+clk_dsp to clk_cfg (u_regfile.rdata_q[21]), and at SS +54.6 and +93.5 ps,
+with setup of at least +128.2 ps. The rising edge of clk_cfg at its pin
+must therefore lie between 22.9 ps before and 37.7 ps after that of clk_dsp
+at its pin, at every corner, against 26.7 ps before and 32.2 ps after for
+release 2.1.
+
+8.3 Power and IR drop
+---------------------
+
+Sign-off computed the power on release 2.0's workload as section 6.6
+describes, at TT with extracted parasitics, and the project's power census
+gives the same activity at SS and FF. The figures are listed below beside
+release 2.1's.
+
+=========================  ============  ============
+Figure                     Release 3.0   Release 2.1
+=========================  ============  ============
+TT, total (sign-off)       66.5 mW       66.9 mW
+TT, register files         34.7 mW       34.7 mW
+TT, standard cells         31.8 mW       32.2 mW
+TT, of them spare cells    0.16 mW       -
+SS, total                  61.5 mW       61.8 mW
+FF, total                  76.1 mW       76.6 mW
+SS, leakage (100 C)        1.96 mW       1.95 mW
+=========================  ============  ============
+
+Sign-off's static drop at that power, with each rail held at the supply
+along its 11 M8 pin shapes as section 3.3 describes, is given below. The
+M8 straps run along the long axis, so the shorter die keeps their number.
+
+====  =========  ========  ========================  ======================
+Rail  Drop (mV)  Drop (%)  Worst point               Left for the top
+====  =========  ========  ========================  ======================
+VDD   7.49       1.07      bank 4, (189.5, 19.1) um  0.93% (6.5 mV at 0.7 V)
+VSS   7.31       1.04      bank 4, (189.5, 18.7) um  0.96% (6.7 mV at 0.7 V)
+====  =========  ========  ========================  ======================
+
+The figures are estimates on the register files' typical-only Liberty at
+TT. They come from the layout of run narrow-f, which run release-3.0 built
+again byte for byte.
+
+8.4 Spare cells
+---------------
+
+The block carries 870 spare cells of 105.7 um2, 1.27% of its standard-cell
+area, in 29 clusters on a 24 by 23 um grid, so that every point of every
+row lies within 25 um (x plus y) of a cluster. Clusters whose grid point
+falls on a macro stand in the middle of the nearest pin channel. Each
+cluster holds the cells below, all LVT, in four rows of about 3.5 um.
+
+=========  =====  ===================================================
+Cell       Count  Connection
+=========  =====  ===================================================
+INVx2      4      A tied low, Y open
+BUFx2      4      A tied low, Y open
+NAND2x1    4      A and B tied low, Y open
+NOR2x1     4      A and B tied low, Y open
+AO21x1     2      inputs tied low, Y open
+AO22x1     2      inputs tied low, Y open
+XOR2x1     2      A and B tied low, Y open
+SDFHx1     4      D, SI and SE tied low, CLK on the nearest ungated
+                  register's clock net, QN open
+TIELOx1    4      one per row, drives that row's tied inputs
+=========  =====  ===================================================
+
+Every instance is named ``spare_cNN_`` followed by its type and number (for
+example spare_c07_nand2), and every one is fixed. The spare flops are
+clocked, so they are timed, take part in the trees' balance and hold a
+known 0 from the first clock edge; they are on no scan chain. Like every
+register of the block they have no reset.
+
+A metal-only change finds its cells with ``make spare-cells VARIANT=1g25n
+SPARE_POINT="X Y"``, which lists the spares by type and cluster and gives
+the nearest unused spare of each type to the point (x plus y distance). To
+use a spare, its inputs are taken off the tie net and wired to the new
+logic, and its output is wired to its loads. A 2:1 multiplexer is one AO22x1
+with one INVx2 on the select, since the kit has no multiplexer cell. A new
+register uses a spare flop as it stands in its domain, or moves its clock
+pin to a leaf net of another domain; a reset is brought through a spare
+NOR2x1 or AO21x1 into D, since the block's resets are synchronous. A flop
+can be linked into its neighbours' scan chain on metal. The change is then
+signed off as an ECO with its own configuration and a [frozen] table that
+keeps the base layers.
+
+8.5 Views
+---------
+
+``make views VARIANT=1g25n`` writes the views of release 3.0 into the
+folder ``1g25n/views/1g25n`` of the build, with the files of section 5.1;
+the scan chain map leaves the spare flops out. ``make check-views
+check-views-bad VARIANT=1g25n`` read them back as section 5.4 describes.
+All 40 figures matched at SS (largest difference 3.4 ps, s_axil_rready
+setup) and at FF (2.1 ps, s_axil_arready clock to output), and the bad
+case failed on 42 items. ``make check-lef VARIANT=1g25n`` compares the LEF
+with release 1.0's by names, layers, edges and the order along each edge,
+and notes the new size and the 1,038 moved pins. Its bad case, two stream
+pins swapped, fails. These views were built in a checkout of commit
+361c436, from a layout identical to run release-3.0's (the same final DEF),
+because the views script of the release's commit stopped on the spare
+flops' tied scan inputs.
