@@ -1059,7 +1059,7 @@ TIELOx1    4      one per row, drives that row's tied inputs
 Every instance is named ``spare_cNN_`` followed by its type and number (for
 example spare_c07_nand2), and every one is fixed. The spare flops are
 clocked, so they are timed, take part in the trees' balance and hold a
-known 0 from the first clock edge; they are on no scan chain. Like every
+known value from the first clock edge. They are on no scan chain. Like every
 register of the block they have no reset.
 
 A metal-only change finds its cells with ``make spare-cells VARIANT=1g25n
@@ -1069,7 +1069,7 @@ use a spare, its inputs are taken off the tie net and wired to the new
 logic, and its output is wired to its loads. A 2:1 multiplexer is one AO22x1
 with one INVx2 on the select, since the kit has no multiplexer cell. A new
 register uses a spare flop as it stands in its domain, or moves its clock
-pin to a leaf net of another domain; a reset is brought through a spare
+pin to a leaf net of another domain. A reset is brought through a spare
 NOR2x1 or AO21x1 into D, since the block's resets are synchronous. A flop
 can be linked into its neighbours' scan chain on metal. The change is then
 signed off as an ECO with its own configuration and a [frozen] table that
@@ -1079,8 +1079,8 @@ keeps the base layers.
 ---------
 
 ``make views VARIANT=1g25n`` writes the views of release 3.0 into the
-folder ``1g25n/views/1g25n`` of the build, with the files of section 5.1;
-the scan chain map leaves the spare flops out. ``make check-views
+folder ``1g25n/views/1g25n`` of the build, with the files of section 5.1.
+The scan chain map leaves the spare flops out. ``make check-views
 check-views-bad VARIANT=1g25n`` read them back as section 5.4 describes.
 All 40 figures matched at SS (largest difference 3.4 ps, s_axil_rready
 setup) and at FF (2.1 ps, s_axil_arready clock to output), and the bad

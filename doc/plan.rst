@@ -1057,8 +1057,8 @@ straps of each supply across every macro. The power is release 2.1's
 (66.9 mW on the workload, 32.2 mW of it in the standard cells), and the M8
 straps keep their number, since they run along the long axis. Release
 2.1's static drop was 1.01% (run release-2.1). With the same current in a
-core 15% shorter the rails' path to the nearest M8 strap does not change;
-the drop is expected to stay near 1.1%, against 2%.
+core 15% shorter the rails' path to the nearest M8 strap does not change,
+so the drop is expected to stay near 1.1%, against 2%.
 
 15.5 Clock plan
 ---------------
@@ -1147,7 +1147,7 @@ The spare cells take part in every check. The first placed layout of the
 variant goes through sign-off's structure, equivalence and timing checks,
 and the first routed one through its logic and layout groups and the
 flow's own checks, before the floorplan is taken further. A check that
-rejects them is read until its cause is known; a fault of the command is a
+rejects them is read until its cause is known. A fault of the command is a
 'tool:' row of tb/pending, never a change to the cells.
 
 15.8 Targets

@@ -78,7 +78,7 @@ the placement then overflowed nowhere (M6 usage 39.9%), with the same setup
 estimate (+57.8 ps on clk_dsp against +57.7 ps). Detailed routing of every
 later run ended with no violation, so the tracks that the route counted
 were there. The final global route of narrow-f, after the repair, also
-overflowed nowhere; the route after the design repair had two edges one
+overflowed nowhere. The route after the design repair had two edges one
 track over, which the later routes cleared:
 
 ::
