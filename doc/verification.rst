@@ -369,3 +369,42 @@ fails the check (``make power-census-bad``).
 ``make xcheck XCHECK_SOURCE=build/power/source`` found no control output
 unknown after reset on release 2.1's sources. ``make test-sync`` was not run
 on them.
+
+6. Release 3.0
+==============
+
+Release 3.0 runs the locked testbench on release 2.1's sources, with every
+run at the grade's clocks as in section 4. Its function is release 2.1's,
+so every run and figure of section 5 applies. The layout adds spare cells,
+which the netlist simulation runs as they stand: every spare input is tied
+low, the spare flops are clocked and hold a constant, and no spare output
+is loaded, so no port sees them. The whole sign-off of run release-3.0
+measured the bench, coverage, mutants and netlist simulation, and its
+results are summarized below beside release 2.1's.
+
++------------------------+------------------------------+------------------------------+
+| Figure                 | Release 3.0, run release-3.0 | Release 2.1, run power-b     |
++========================+==============================+==============================+
+| bench, 12 runs         | all pass, 956 cycles, 0      | all pass, 956 cycles, 0      |
+|                        | stalls                       | stalls                       |
++------------------------+------------------------------+------------------------------+
+| coverage               | 99.5% lines (929 of 934),    | 99.5% lines (929 of 934),    |
+|                        | 99.2% branches (384 of 387)  | 99.2% branches (384 of 387)  |
++------------------------+------------------------------+------------------------------+
+| mutants                | 29 of 30, 17 of 20           | 29 of 30, 17 of 20           |
++------------------------+------------------------------+------------------------------+
+| netlist simulation     | 24 of 24 items, with the     | 24 of 24 items               |
+|                        | spare cells                  |                              |
++------------------------+------------------------------+------------------------------+
+
+The draw of mutants is release 2.1's, and the same four survive (14, 90, 92
+and 104) for the reasons of section 5.
+
+The spare cells are checked by the project's own scripts rather than by a
+simulation. ``make check-floorplan VARIANT=1g25n`` holds their types, ties,
+fixed placement, share of area and reach on the placed design, and fails on
+a layout without them (``make check-floorplan-bad``). ``make spare-cells
+VARIANT=1g25n`` lists them on the final layout and fails on a spare with an
+open input (``make spare-cells-bad``). ``make xcheck
+XCHECK_SOURCE=build/power/source`` found no control output unknown after
+reset on release 3.0's sources, which are release 2.1's.

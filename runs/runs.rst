@@ -55,6 +55,13 @@ power-a                GDS           +44 ps     0      +10.0 ps    0            
 power-gates            GDS           +41 ps     0      +9.3 ps     0             -           8,184       flow
 power-b                GDS           +68 ps     0      +9.6 ps     0             22 tracks   8,199       sign-off
 release-2.1            GDS           +68 ps     0      +9.6 ps     0             22 tracks   8,229       sign-off
+narrow-a               global route  +58 ps     0      not run     not run       251 tracks  -           flow
+narrow-b               global route  -          -      not run     not run       524 tracks  -           flow
+narrow-c               global route  +58 ps     0      not run     not run       0           -           flow
+narrow-d               GDS           +44 ps     0      +9.9 ps     0             0           -           sign-off
+narrow-e               GDS           +49 ps     0      +10.3 ps    0             0           -           sign-off
+narrow-f               GDS           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
+release-3.0            GDS           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -110,3 +117,13 @@ Run release-2.1 is the clean-checkout build of all four releases (*Release
 run release-2.1*), and its figures are those of power-b. Releases 1.0, 1.1
 and 2.0 gave the figures of runs release-1.0, release-1.1 and release-2.0
 again, with the same final DEFs.
+
+The narrow runs built release 3.0 as the flow variant 1g25n (*Run record:
+release 3.0, the narrow die*). Runs narrow-a to narrow-c were judged at the
+global route of the placement, with ideal clocks. narrow-d was timed by a
+trial of sign-off's logic, layout and timing groups, whose netlist checks
+could not read its netlist, narrow-e by a whole sign-off run, and narrow-f
+by sign-off's timing, logic and routing checks. Their overflow is that of
+the final global route after the repair. Run release-3.0 is the
+clean-checkout build of all five releases (*Release run release-3.0*), with
+narrow-f's layout.
