@@ -133,8 +133,11 @@ The table below gives what a reset of one domain alone does.
 |           | on the otn side within 40 clk_cfg cycles. CTRL.COL_ENABLE therefore  |
 |           | falls to 0 on the otn side (section 3.3). The otn sticky bits, held  |
 |           | in clk_cfg, are cleared. Counters and the dsp sticky bits belong to  |
-|           | their own domains and keep their values.                             |
+|           | their own domains and keep their values. irq is 0 during reset. From |
+|           | release 3.1 on, CTRL.IRQ_OUT_ENABLE returns to 1 (section 8.4).      |
 +-----------+----------------------------------------------------------------------+
+
+A dsp or otn reset alone leaves CTRL as written, IRQ_OUT_ENABLE included.
 
 3.3 Column enable across resets
 -------------------------------
@@ -189,6 +192,10 @@ delivery is completed. A write of CTRL in the first clk_cfg cycle after a
 cfg reset ends is accepted after the wait of section 8.1, and the value
 written reaches the otn side after the reset values, so the last value
 written is the one that holds.
+
+Release 3.1 adds CTRL.IRQ_OUT_ENABLE in bit 2, which resets to 1, so from
+release 3.1 on CTRL reads 0x5 after a cfg reset where the table gives 1
+(section 8.4). COL_ENABLE behaves as the table gives for release 1.1.
 
 4. Decoder stream
 =================
@@ -430,6 +437,8 @@ The registers are listed below.
 | 0x000  | ID               | RO     | 0x5258_4446                                       |
 +--------+------------------+--------+---------------------------------------------------+
 | 0x004  | CTRL             | RW     | [0] RX_ENABLE (reset 1), [1] COL_ENABLE (reset 0) |
+|        |                  |        | [2] IRQ_OUT_ENABLE (reset 1), from release 3.1;   |
+|        |                  |        | reserved in earlier releases                      |
 +--------+------------------+--------+---------------------------------------------------+
 | 0x008  | STATUS           | RO     | [0] DSP_FLUSH, [1] OTN_FLUSH, [2] COL_AVAIL,      |
 |        |                  |        | [3] COL_ACTIVE, [15:8] BUFFER_LEVEL               |
@@ -490,7 +499,8 @@ an otn reset flushes the buffer (section 7).
 
 IRQ_STATUS holds the sticky bits below. A bit is set by its event and cleared
 by writing 1 to it; if both happen in one cycle, the bit stays set. irq is 1
-while any bit of IRQ_STATUS AND IRQ_ENABLE is 1.
+while CTRL.IRQ_OUT_ENABLE is 1 and any bit of IRQ_STATUS AND IRQ_ENABLE is 1.
+Release 3.0 and earlier have no IRQ_OUT_ENABLE and behave as if it were 1.
 
 +-----+-----------------+-------------------------+--------+
 | Bit | Name            | Set when                | Domain |
@@ -513,6 +523,34 @@ while any bit of IRQ_STATUS AND IRQ_ENABLE is 1.
 The dsp bits are held in clk_dsp and cleared by a dsp reset. The otn bits are
 held in clk_cfg, set when the otn count received changes other than by CLEAR,
 and cleared by a cfg reset.
+
+irq comes from a clk_cfg register, so it follows IRQ_STATUS, IRQ_ENABLE and
+IRQ_OUT_ENABLE one clk_cfg edge later. A CTRL write takes effect at the
+clk_cfg edge that completes the write, after which bvalid is 1. With an
+enabled bit pending, irq therefore rises at the next clk_cfg edge after a
+write of IRQ_OUT_ENABLE = 1, and falls at that edge after a write of 0, in
+the same cycle as after a write of IRQ_ENABLE. While IRQ_OUT_ENABLE is 0,
+the sticky bits go on being set and IRQ_STATUS reads them, so no event is
+lost. IRQ_OUT_ENABLE gates the irq pin alone.
+
+The table below sets the two releases side by side.
+
++---------------------------------------+------------------------------+------------------------------------+
+| Case                                  | Release 3.0                  | Release 3.1                        |
++=======================================+==============================+====================================+
+| CTRL read after a cfg reset           | 0x1                          | 0x5                                |
++---------------------------------------+------------------------------+------------------------------------+
+| CTRL write of 0x1 or 0x3              | irq follows the enabled bits | irq stays 0, sticky bits still set |
++---------------------------------------+------------------------------+------------------------------------+
+| CTRL write of 0x5 or 0x7              | bit 2 ignored, reads 0       | irq follows the enabled bits       |
++---------------------------------------+------------------------------+------------------------------------+
+| CTRL write without byte 0 in wstrb    | no change                    | no change                          |
++---------------------------------------+------------------------------+------------------------------------+
+| dsp or otn reset alone                | CTRL unchanged               | CTRL unchanged, bit 2 included     |
++---------------------------------------+------------------------------+------------------------------------+
+
+Software written for release 3.0 that writes CTRL must set bit 2 on release
+3.1 to keep irq, because a write with bit 2 at 0 silences it.
 
 9. Scan
 =======
