@@ -146,10 +146,10 @@ proc scan_source { net } {
   }
 }
 
-# Spare scan flops are on no chain: their scan inputs are tied.
+# Unused spare scan flops are on no chain: their scan outputs are open.
 set scan_sources [dict create]
 foreach inst [$block getInsts] {
-  if { [is_scan_master [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
+  if { [is_scan_master [[$inst getMaster] getName]] && [[$inst findITerm QN] getNet] != "NULL" } {
     dict set scan_sources [$inst getName] [scan_source [[$inst findITerm SI] getNet]]
   }
 }

@@ -46,6 +46,20 @@ proc plain_name { inst } {
   return [string map {\\ ""} [$inst getName]]
 }
 
+# Spares that an ECO has used, one name a line; the others stay spare
+set used_spares [dict create]
+if { [info exists ::env(CHECK_USED_SPARES)] } {
+  set channel [open $::env(CHECK_USED_SPARES)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set used_spares $name 1
+  }
+  close $channel
+}
+
+proc unused_spare { inst } {
+  return [expr { [string match spare_* [plain_name $inst]] && ![dict exists $::used_spares [plain_name $inst]] }]
+}
+
 # ----------------------------------------------------------------------------
 # Starting utilization
 # ----------------------------------------------------------------------------
@@ -311,7 +325,7 @@ proc next_in_chain { net } {
 set scan_flops 0
 set synchronizers_in_scan 0
 foreach inst [$block getInsts] {
-  if { [is_scan_master [[$inst getMaster] getName]] && ![string match spare_* [plain_name $inst]] } {
+  if { [is_scan_master [[$inst getMaster] getName]] && ![unused_spare $inst] } {
     incr scan_flops
     if { [is_synchronizer [plain_name $inst]] } {
       incr synchronizers_in_scan
@@ -383,7 +397,8 @@ verdict "routing layers" $layers_ok "signals on $lowest to $highest, M1 to M7 al
 # Every cluster holds the listed cells, fixed, inputs on a tie cell, outputs
 # unloaded, and no row point lies more than 25 um (x plus y) from a cluster.
 # A spare flop's clock pin is open on the placed design and joins a clock
-# tree in the clock step.
+# tree in the clock step. A spare that an ECO used has every input off the
+# ties and a loaded output instead.
 if { $narrow } {
   set wanted [dict create]
   foreach {short master count} [dict get $settings SPARE_CELLS] {
@@ -410,11 +425,16 @@ if { $narrow } {
     if { ![string match *_L $master] } {
       lappend spare_faults "$name is $master, not LVT"
     }
+    set used [dict exists $used_spares $name]
+    set loaded 0
     foreach iterm [$inst getITerms] {
       if { [$iterm getSigType] != "SIGNAL" } {
         continue
       }
       set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+        set loaded 1
+      }
       if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" } {
         if { $net != "NULL" && [clock_port_of_net $net] == "" } {
           lappend spare_faults "$name/[[$iterm getMTerm] getName] is on no clock"
@@ -428,13 +448,23 @@ if { $narrow } {
             }
           }
         }
-        if { !$tied } {
+        if { !$tied && !$used } {
           lappend spare_faults "$name/[[$iterm getMTerm] getName] is not tied low"
+        } elseif { ($tied || $net == "NULL") && $used } {
+          lappend spare_faults "$name/[[$iterm getMTerm] getName] is still tied, though used"
         }
-      } elseif { $net != "NULL" && ![string match TIE* $master] && \
+      } elseif { $net != "NULL" && ![string match TIE* $master] && !$used && \
                  ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
         lappend spare_faults "$name/[[$iterm getMTerm] getName] drives a load"
       }
+    }
+    if { $used && !$loaded } {
+      lappend spare_faults "$name is used but drives nothing"
+    }
+  }
+  dict for {name flag} $used_spares {
+    if { [$block findInst $name] == "NULL" || ![regexp {^spare_c[0-9]+_} $name] } {
+      lappend spare_faults "$name is listed as used but is no spare of this layout"
     }
   }
   dict for {cluster types} $cluster_types {
@@ -444,7 +474,7 @@ if { $narrow } {
   }
   verdict "spare cells" [expr { [dict size $clusters] > 0 && [llength $spare_faults] == 0 }] \
     [expr { [llength $spare_faults] ? [join [lrange $spare_faults 0 3] "; "] : \
-      "[dict size $clusters] clusters of [dict size $wanted] types, fixed, LVT, inputs tied low, outputs unloaded" }]
+      "[dict size $clusters] clusters of [dict size $wanted] types, fixed, LVT, [dict size $used_spares] used, the others with inputs tied low and outputs unloaded" }]
 
   set standard_area 0.0
   foreach inst [$block getInsts] {

@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------------
 """Run as: spare_cells.py DEF [X_UM Y_UM] --lef LEF...
 
-Lists the cells named spare_* by type and cluster, and with a point the
-nearest unused spare of each type to it. A spare is unused while every input
-but a flop's clock is on a tie net and its output is unloaded. Exits 1 when
-the layout holds no spare, a spare input is open or a point lies off the
-die, and 2 when the DEF or a LEF cannot be read."""
+Lists the cells named spare_* by type and cluster, the spares that an ECO
+has used, and with a point the nearest unused spare of each type to it. A
+spare is unused while every input but a flop's clock is on a tie net and its
+output is unloaded, and used while no input is tied and an output has a
+load. Exits 1 when the layout holds no spare, a spare input is open, a spare
+is half connected or a point lies off the die, and 2 when the DEF or a LEF
+cannot be read."""
 
 import re
 import sys
@@ -141,8 +143,11 @@ def main():
         inputs = {pin: net for pin, net in pins[name].items() if kinds.get(pin) == "INPUT" and pin != CLOCK_PIN}
         outputs = {pin: net for pin, net in pins[name].items() if kinds.get(pin) == "OUTPUT"}
         tied = all(net in tie_nets for net in inputs.values())
+        untied = not any(net in tie_nets for net in inputs.values())
         loaded = any(loads[net] > 0 for net in outputs.values())
         state[name] = "unused" if tied and not loaded else "used"
+        if state[name] == "used" and not (untied and loaded):
+            failures.append(f"{name} is half connected: an input tied or no output loaded")
         if cell["status"] != "FIXED":
             failures.append(f"{name} is {cell['status']}, not FIXED")
 
@@ -167,6 +172,13 @@ def main():
         y = min(cells[name]["y"] for name in members) / units
         unused = sum(state[name] == "unused" for name in members)
         print(f"{cluster:8s} {x:8.2f} {y:8.2f} {len(members):6d} {unused:7d}")
+
+    used = sorted(name for name in state if state[name] == "used")
+    if used:
+        print()
+        print("Used spares")
+        for name in used:
+            print(f"{name:24s} {cells[name]['master']:24s} {cells[name]['x'] / units:8.2f} {cells[name]['y'] / units:8.2f}")
 
     # Nearest unused spare of each type
     if len(arguments) == 3:
