@@ -10,8 +10,9 @@ COMMA       := ,
 # Layout variant: base builds releases 1.0 and 1.1 from rtl/, 1g25 the
 # 1.25 GHz grade of release 2.0 from release 1.1's patched sources, 1g25lp
 # release 2.1 from those sources with the clock gating patch on top, and
-# 1g25n release 3.0, the narrow die, from release 2.1's sources, each in a
-# build folder of its own. The constraints read the grade from RXDF_GRADE.
+# 1g25n release 3.0, the narrow die, from release 2.1's sources, and release
+# 3.1 as its ECO, each in a build folder of its own. The constraints read the
+# grade from RXDF_GRADE.
 VARIANT     ?= base
 ECO_BUILD   := $(abspath build/eco)
 ECO_SOURCE  := build/eco/source
@@ -67,7 +68,7 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl flow/route_fix.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source power-source grade-design check-lef check-lef-bad eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco eco-source power-source irq-source grade-design check-lef check-lef-bad eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad spare-cells spare-cells-bad census census-bad power-census power-census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -212,8 +213,10 @@ $(FINAL_GDS): $(FINAL_DEF)
 # the copy's design.json names the copied files from the project's root. The
 # layout change is a stage of its own on the final 1.0 database, run as the
 # flow variant eco and finished by the flow's final report and GDS merge.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/eco
+ECO_PATCHES := eco/col_enable_reset.patch
+ECO_NAME    := $(if $(filter 1g25n,$(VARIANT)),1g25n_eco,eco)
+ECO_CHANGE  := $(if $(filter 1g25n,$(VARIANT)),flow/eco_irq_change.tcl,flow/eco_change.tcl)
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/$(ECO_NAME)
 ECO_DEF     := $(ECO_RESULTS)/6_final.def
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
 
@@ -221,7 +224,7 @@ $(ECO_BUILD)/source.key: FORCE
 	@$(call update_key,$@,design.json $(RTL_SOURCES) $(wildcard rtl/macros/*) $(wildcard tb/*) $(ECO_PATCHES))
 
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
-	@$(call update_key,$@,$< flow/eco.tcl flow/eco_change.tcl flow/eco_netlist.tcl)
+	@$(call update_key,$@,$< flow/eco.tcl flow/eco_lookup.tcl flow/route_prepare.tcl $(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_again.tcl)
 
 eco-source: $(ECO_BUILD)/design.json
 
@@ -246,14 +249,35 @@ $(POWER_BUILD)/design.json: $(POWER_BUILD)/source.key
 	for patch in $(POWER_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(POWER_SOURCE) < $$patch || exit 1; done
 	sed -e 's#"\(rtl\|tb\)/#"$(POWER_SOURCE)/\1/#' $(POWER_SOURCE)/design.json > $@
 
+# Release 3.1's sources are release 2.1's with its own patch on top
+IRQ_PATCH  := eco/irq_out_enable.patch
+IRQ_BUILD  := $(abspath build/irq)
+IRQ_SOURCE := build/irq/source
+
+$(IRQ_BUILD)/source.key: $(POWER_BUILD)/design.json FORCE
+	@$(call update_key,$@,$(ECO_BUILD)/source.key $(POWER_BUILD)/source.key $(IRQ_PATCH))
+
+irq-source: $(IRQ_BUILD)/design.json
+
+$(IRQ_BUILD)/design.json: $(IRQ_BUILD)/source.key
+	rm -rf $(IRQ_SOURCE) && mkdir -p $(IRQ_SOURCE)
+	cp -r $(POWER_SOURCE)/rtl $(POWER_SOURCE)/tb $(POWER_SOURCE)/design.json $(IRQ_SOURCE)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(IRQ_SOURCE) < $(IRQ_PATCH)
+	sed -e 's#"\(rtl\|tb\)/#"$(IRQ_SOURCE)/\1/#' $(IRQ_SOURCE)/design.json > $@
+
 # A grade's design file is that of the release it builds on, with the
 # grade's clocks in its clocks and bench runs: release 1.1's for release 2.0,
 # and the clock gating sources' for releases 2.1 and 3.0.
 GRADE_DESIGN  := build/1g25/design.json
 POWER_DESIGN  := build/1g25lp/design.json
 NARROW_DESIGN := build/1g25n/design.json
+IRQ_DESIGN    := build/1g25n_eco/design.json
 
-grade-design: $(GRADE_DESIGN) $(POWER_DESIGN) $(NARROW_DESIGN)
+grade-design: $(GRADE_DESIGN) $(POWER_DESIGN) $(NARROW_DESIGN) $(IRQ_DESIGN)
+
+$(IRQ_DESIGN): $(IRQ_BUILD)/design.json scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $< $@
 
 $(NARROW_DESIGN): $(POWER_BUILD)/design.json scripts/grade_design.py
 	mkdir -p $(dir $@)
@@ -267,13 +291,28 @@ $(POWER_DESIGN): $(POWER_BUILD)/design.json scripts/grade_design.py
 	mkdir -p $(dir $@)
 	python3 scripts/grade_design.py $< $@
 
-# Sign-off compares the layout with the netlist after the same change, since
-# the change stores a register inverted, which synthesis would not.
+# Sign-off compares release 1.1's layout with the netlist after the same
+# change, since the change stores a register inverted, which synthesis would
+# not. Release 3.1 stores its register as the RTL does, so its layout is
+# compared with a synthesis of its own sources.
+ifeq ($(VARIANT),1g25n)
+ECO_NETLIST := build/1g25n_eco/synth/rxdf.v
+IRQ_RTL     := $(addprefix $(IRQ_SOURCE)/,$(RTL_ORDER))
+else
 ECO_NETLIST := $(ECO_BUILD)/synth/rxdf.v
+endif
 
 eco-netlist: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(FLOW_BUILD)/eco.key $(SYNTH_DIR)/rxdf.v
+build/1g25n_eco/synth.key: $(IRQ_BUILD)/design.json FORCE
+	@$(call update_key,$@,$(IRQ_RTL) $(FLOW_SDC) $(OFFSETS_SDC) tools/synth.tcl tools/tools.mk)
+
+build/1g25n_eco/synth/rxdf.v: build/1g25n_eco/synth.key
+	rm -rf $(dir $@)
+	$(call run_synthesis,$(dir $@),$(FLOW_SDC),$(IRQ_RTL))
+	cat $(FLOW_SDC) $(OFFSETS_SDC) > $(dir $@)rxdf.sdc
+
+$(ECO_BUILD)/synth/rxdf.v: $(FLOW_BUILD)/eco.key $(SYNTH_DIR)/rxdf.v
 	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
 	$(call run_layout_script,flow/eco_netlist.tcl,ECO_LEFS="$(CELL_LEFS)" ECO_LIBS="$(SLOW_LIBS)" \
 	  ECO_NETLIST_IN=$(SYNTH_DIR)/rxdf.v ECO_NETLIST_OUT=$@) > $(ECO_BUILD)/synth/eco_netlist.log 2>&1 \
@@ -292,24 +331,37 @@ eco-timing: $(ECO_DEF)
 	done
 
 # The change applied a second time must stop, since its objects are gone
+ifeq ($(VARIANT),1g25n)
+eco-netlist-bad: $(ECO_DEF)
+	@if $(call run_layout_script,flow/eco_again.tcl,ECO_AGAIN_DB=$(ECO_RESULTS)/6_final.odb \
+	  ECO_CHANGE=$(abspath $(ECO_CHANGE))) > $(ECO_RESULTS)/eco_twice.log 2>&1; then \
+	  echo "the change was applied twice"; exit 1; fi
+	@grep "^ECO-STOP: the driver of read value bit 2" $(ECO_RESULTS)/eco_twice.log || \
+	  { echo "the change stopped, but not on the read value it changed"; tail -3 $(ECO_RESULTS)/eco_twice.log; exit 1; }
+	@echo "the change stopped on a changed netlist, as it must"
+else
 eco-netlist-bad: $(ECO_NETLIST)
 	@if $(call run_layout_script,flow/eco_netlist.tcl,ECO_LEFS="$(CELL_LEFS)" ECO_LIBS="$(SLOW_LIBS)" \
 	  ECO_NETLIST_IN=$(ECO_NETLIST) ECO_NETLIST_OUT=$(ECO_BUILD)/synth/rxdf_twice.v) > $(ECO_BUILD)/synth/eco_twice.log 2>&1; then \
 	  echo "the change was applied twice"; exit 1; \
 	else grep "^ECO-STOP" $(ECO_BUILD)/synth/eco_twice.log; echo "the change stopped on a changed netlist, as it must"; fi
+endif
 
 eco: $(ECO_GDS)
 
 $(ECO_DEF): $(FLOW_BUILD)/eco.key $(FINAL_DEF)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(ORFS_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
 	for sdc in 6_0_start 6_1_fill 5_route; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
-	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	grep "^ECO" $(ORFS_WORK)/logs/asap7/rxdf/eco/6_0_eco.log
+	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_CHAIN_MAP=$(ECO_RESULTS)/scan_chains.tsv \
+	  ECO_SPARE_LIST=$(ECO_RESULTS)/eco_spares.txt
+	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report
+	grep "^ECO" $(ORFS_WORK)/logs/asap7/rxdf/$(ECO_NAME)/6_0_eco.log
 
 $(ECO_GDS): $(ECO_DEF)
-	$(ORFS_MAKE) FLOW_VARIANT=eco do-gds
+	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_NAME) do-gds
 
 layout-image: $(FINAL_DEF)
 	mkdir -p doc/images
@@ -322,8 +374,10 @@ layout-image: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # The views and the checks below read release 1.1's ECO layout, or release
 # 1.0's with LAYOUT=base. Both share the placement and the scan chains.
-ifneq ($(filter 1g25 1g25lp 1g25n,$(VARIANT)),)
+ifneq ($(filter 1g25 1g25lp,$(VARIANT)),)
 LAYOUT         := $(VARIANT)
+else ifeq ($(VARIANT),1g25n)
+LAYOUT         ?= 1g25n
 else
 LAYOUT         ?= eco
 endif
@@ -342,7 +396,7 @@ VIEW_FILES   := rxdf.lef rxdf.v rxdf_slow.lib rxdf_fast.lib rxdf_slow.spef rxdf_
                 rxdf_slow_func.sdc rxdf_slow_shift.sdc rxdf_fast_func.sdc rxdf_fast_shift.sdc \
                 rxdf_scan_chains.tsv rxdf_offsets.sdc
 VIEW_RUN      = $(ORFS_MAKE) FLOW_VARIANT=$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(VIEWS_DIR) \
-                VIEW_DB=$(LAYOUT_DB) VIEW_CHAIN_MAP=$(ORFS_RESULTS)/scan_chains.tsv \
+                VIEW_DB=$(LAYOUT_DB) VIEW_CHAIN_MAP=$(CHAIN_MAP) \
                 VIEW_CONSTRAINTS=$(abspath constraints) VIEW_OFFSETS=$(abspath $(OFFSETS_SDC))
 
 views: $(VIEWS_DIR)/rxdf.gds
@@ -402,14 +456,14 @@ REFERENCE_LEF := $(abspath build/flow)/views/base/rxdf.lef
 
 # Release 3.0 has a new outline, so its pins keep only their names, layers,
 # edges and order along each edge.
-LEF_CHECK_ARGS := $(if $(filter 1g25n,$(LAYOUT)),--new-outline)
+LEF_CHECK_ARGS := $(if $(filter 1g25n 1g25n_eco,$(LAYOUT)),--new-outline)
 
 check-lef: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
 	@test -f $(REFERENCE_LEF) || { echo "No release 1.0 LEF at $(REFERENCE_LEF): make views LAYOUT=base"; exit 1; }
 	python3 scripts/lef_pins.py $(VIEWS_DIR)/rxdf.lef $(REFERENCE_LEF) $(LEF_CHECK_ARGS)
 
 check-lef-bad: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
-ifeq ($(LAYOUT),1g25n)
+ifneq ($(filter 1g25n 1g25n_eco,$(LAYOUT)),)
 	@sed -e 's/s_axis_tdata\[0\]/SWAPPED/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/SWAPPED/s_axis_tdata[1]/g' \
 	  $(VIEWS_DIR)/rxdf.lef > $(VIEWS_CHECK)/rxdf_moved_pin.lef
 else
@@ -426,12 +480,12 @@ endif
 # The patched sources are made first. The independent layouts then build
 # side by side at their pinned thread counts: release 1.0 with its ECO in one
 # lane, and the three layouts that read the patched sources one after the
-# other in the second.
-# The project's own checks run next, on each of the five layouts, since
+# other in the second, with release 3.1's ECO after release 3.0.
+# The project's own checks run next, on each of the six layouts, since
 # sign-off copies a layout at its start but reads the netlists and the GDS
 # later on. The four-state checks of release 1.1 and later run on their
 # patched sources. Every check runs, and any failure fails the target.
-# The five sign-off runs then share the cores as a pool of SIGNOFF_LANES
+# The six sign-off runs then share the cores as a pool of SIGNOFF_LANES
 # runs at SIGNOFF_CORES threads each, longest first, each with its own
 # folder, log, exit status and start and end times.
 # RECORD=--record renews the figures of runs/signoff.csv; without it sign-off
@@ -441,7 +495,7 @@ RECORD        ?=
 SIGNOFF_LANES ?= 3
 SIGNOFF_CORES ?= 5
 # Run folder and configuration, longest run first
-SIGNOFF_RUNS  := 1g25lp:rxdf_1g25lp 1g25n:rxdf_1g25n 1g25:rxdf_1g25 eco:rxdf_eco full:rxdf
+SIGNOFF_RUNS  := 1g25lp:rxdf_1g25lp 1g25n:rxdf_1g25n 1g25n_eco:rxdf_1g25n_eco 1g25:rxdf_1g25 eco:rxdf_eco full:rxdf
 
 .PHONY: layouts-base layouts-grades signoff-runs
 # Each layout builds serially inside, since the flow's stages share files.
@@ -451,7 +505,7 @@ layouts-base:
 layouts-grades:
 	$(MAKE) --no-print-directory -j1 VARIANT=1g25 gds grade-design
 	$(MAKE) --no-print-directory -j1 VARIANT=1g25lp gds
-	$(MAKE) --no-print-directory -j1 VARIANT=1g25n gds
+	$(MAKE) --no-print-directory -j1 VARIANT=1g25n gds eco eco-netlist
 
 # $(1) run folder, $(2) configuration
 define signoff_run
@@ -473,17 +527,18 @@ signoff-runs:
 	done; exit $$status
 
 signoff:
-	$(MAKE) --no-print-directory VARIANT=base eco-source power-source
+	$(MAKE) --no-print-directory VARIANT=base eco-source power-source irq-source
 	$(MAKE) --no-print-directory -j2 layouts-base layouts-grades
 	@status=0; \
-	for layout in base eco 1g25 1g25lp 1g25n; do \
+	for layout in base eco 1g25 1g25lp 1g25n 1g25n_eco; do \
 	  settings="VARIANT=base LAYOUT=$$layout XCHECK_SOURCE=."; \
 	  if [ $$layout = eco ]; then settings="VARIANT=base LAYOUT=eco XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
 	  if [ $$layout = 1g25 ]; then settings="VARIANT=1g25 XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
 	  if [ $$layout = 1g25lp ]; then settings="VARIANT=1g25lp XCHECK_SOURCE=$(POWER_SOURCE)"; fi; \
 	  if [ $$layout = 1g25n ]; then settings="VARIANT=1g25n XCHECK_SOURCE=$(POWER_SOURCE)"; fi; \
+	  if [ $$layout = 1g25n_eco ]; then settings="VARIANT=1g25n LAYOUT=1g25n_eco XCHECK_SOURCE=$(IRQ_SOURCE)"; fi; \
 	  checks="$(OWN_CHECKS)"; \
-	  if [ $$layout = 1g25n ]; then checks="$$checks spare-cells"; fi; \
+	  case $$layout in 1g25n*) checks="$$checks spare-cells";; esac; \
 	  for check in $$checks; do \
 	    echo "==== $$check ($$layout)"; \
 	    if $(MAKE) --no-print-directory $$check $$settings; then echo "==== $$check ($$layout): passed"; \
@@ -502,9 +557,17 @@ equivalence: $(PLACED_DB)
 early: $(PLACED_DB)
 	signoff run signoff/rxdf.toml --early $(PLACED_DEF) --out build/signoff/early
 
+# Release 3.1 keeps release 3.0's placement, so its check reads the ECO
+# layout with the spares that the ECO used.
+ifeq ($(LAYOUT),1g25n_eco)
+check-floorplan: $(LAYOUT_DEF)
+	$(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(LAYOUT_DB) CHECK_CONFIG=flow/config.mk \
+	  CHECK_VARIANT=$(VARIANT) CHECK_USED_SPARES=$(LAYOUT_RESULTS)/eco_spares.txt)
+else
 check-floorplan: $(PLACED_DB)
 	$(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(PLACED_DB) CHECK_CONFIG=flow/config.mk \
 	  CHECK_VARIANT=$(VARIANT))
+endif
 
 # The case holds a layout that breaks the targets; the check must fail on it.
 check-floorplan-bad:
@@ -519,6 +582,13 @@ check-floorplan-bad:
 	grep -E "^FAIL (outline|spare)" $(FLOW_BUILD)/floorplan_bad_narrow.log || \
 	  { echo "check_floorplan failed the bad case, but not on release 3.0's outline and spares"; exit 1; }; \
 	echo "check_floorplan failed the bad case against release 3.0's outline and spares, as it must"
+ifeq ($(LAYOUT),1g25n_eco)
+	@if $(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(LAYOUT_DB) CHECK_CONFIG=flow/config.mk \
+	  CHECK_VARIANT=$(VARIANT) CHECK_USED_SPARES=tests/cases/spare_bad/used_spares.txt) > $(FLOW_BUILD)/floorplan_bad_eco.log 2>&1; then \
+	  echo "check_floorplan passed a spare listed as used that is still tied"; exit 1; fi; \
+	grep -E "^FAIL spare cells" $(FLOW_BUILD)/floorplan_bad_eco.log; \
+	echo "check_floorplan failed on a spare listed as used that is still tied, as it must"
+endif
 
 ci-flow: $(PLACED_DB)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_ci_checks \
@@ -540,7 +610,7 @@ FAST_LIBS := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLV
 CLOCK_CHECK = CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/rxdf.sdc PLATFORM_DIR=$(PLATFORM_DIR)
 CENSUS_CHECK = CENSUS_LIBS="$(FAST_LIBS)" CENSUS_CORNER=FF CENSUS_SDC=constraints/rxdf.sdc \
                PLATFORM_DIR=$(PLATFORM_DIR) EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-CHAIN_MAP  := $(ORFS_RESULTS)/scan_chains.tsv
+CHAIN_MAP  := $(LAYOUT_RESULTS)/scan_chains.tsv
 SCAN_DIR   := $(FLOW_BUILD)/scan_$(LAYOUT)
 
 check-clocks: $(LAYOUT_DEF)

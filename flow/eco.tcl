@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : release 1.1 column enable reset on the routed layout
+# eco.tcl : metal-only netlist change on a routed layout
 # ----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
@@ -10,12 +10,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Incremental global route around the change
 # ----------------------------------------------------------------------------
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
+source $::env(DESIGN_DIR)/route_prepare.tcl
 global_route -start_incremental
 
-source $::env(DESIGN_DIR)/eco_change.tcl
+source $::env(ECO_CHANGE)
 
 foreach net $touched {
   if { [$net getWire] != "NULL" } {
@@ -30,6 +28,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_ec
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+# No diode can be added, so an antenna stops the stage
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
 if { $antenna_nets != 0 } {
   eco_stop "$antenna_nets nets break the antenna rule"

@@ -3,10 +3,7 @@
 # ----------------------------------------------------------------------------
 # Needs $block. Leaves the nets whose pins change in $touched.
 
-proc eco_stop { message } {
-  puts "ECO-STOP: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] eco_lookup.tcl]
 
 # ----------------------------------------------------------------------------
 # Objects of the change
@@ -25,20 +22,6 @@ if { [llength $flops] != 1 } {
   eco_stop "expected one flop u_regfile.ctrl_q\[1\], found [llength $flops]"
 }
 set flop [lindex $flops 0]
-
-proc driver_of { net } {
-  set iterm [$net getFirstOutput]
-  if { $iterm == "NULL" } {
-    eco_stop "net [$net getName] has no driver"
-  }
-  return [$iterm getInst]
-}
-
-proc expect_master { inst pattern role } {
-  if { ![string match $pattern [[$inst getMaster] getName]] } {
-    eco_stop "$role is [$inst getName] ([[$inst getMaster] getName]), not $pattern"
-  }
-}
 
 set next_net   [[$flop findITerm D] getNet]
 set next_gate  [driver_of $next_net]
