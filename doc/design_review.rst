@@ -460,3 +460,71 @@ again by run release-3.0) is given below.
 | S7  | 29 clusters, 105.7 um2, 1.27% of the final standard-cell area, the      |
 |     | farthest row point 25.0 um from a cluster.                              |
 +-----+-------------------------------------------------------------------------+
+
+8. Release 3.1 ECO
+==================
+
+The plan of release 3.1's ECO (*RXDF release 3.1 ECO*) was reviewed by a
+reviewer who got the requirements, the specification change and the plan,
+and had no part in them. The review ran while the stage's first version was
+written and run, not wholly before it, so the reviewer also timed the
+touched paths on that first ECO layout at FF and SS in both modes, traced
+every net of the plan in release 3.0's netlist and compared the two DEFs.
+The cases below were worked through and passed.
+
+- Each reset alone: a cfg reset sets the register through the NAND2 and
+  clears irq through the NOR2 and the OA21 at release 3.0's edge; a dsp or
+  otn reset alone does not reach it, and the order of release is free.
+- A cfg reset with irq high: irq falls at release 3.0's edge and stays low.
+- A CTRL write in the cycle in which a sticky bit is set: the bit stays set,
+  and irq follows both changes one edge later.
+- A write whose strobes leave byte 0 out: the write strobe holds byte 0's
+  strobe, so nothing changes.
+- Scan shift at 100 MHz: chain order, polarity and scan enable are right,
+  and test mode holds the reset released as for every register.
+- The shortest new path at FF meets hold (least +15.8 ps).
+- Sign-off's equivalence and rtl checks: the layout's spare_c19_flop0 is
+  matched to ctrl_q[2] of the fresh synthesis and of the RTL, and every
+  register's next state is proved.
+
+The findings are listed below.
+
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| ID    | Severity | Failing case                              | Fix                                       | Cover                                     |
++=======+==========+===========================================+===========================================+===========================================+
+| R31-1 | serious  | The first patch changed only the RTL. On  | The patch carries the model and bench     | sign-off's design, bench, gatesim and     |
+|       |          | it the bench fails: CTRL reads 0x5        | change: CTRL_RESET 0x5, a three-bit CTRL  | mutants on release 3.1                    |
+|       |          | against 0x1, and the bench's own writes   | model, irq_level(), writes of 0x5 and     |                                           |
+|       |          | of 0x1 and 0x3 silence irq.               | 0x7, and the new checks.                  |                                           |
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R31-2 | minor    | The irq cycle was not stated. Section 3.3 | The interface document gives the H+1 rule | the bench's exact-edge check of irq       |
+|       |          | of the interface document gave CTRL as 1  | (section 8.4), CTRL 0x5 after a cfg reset |                                           |
+|       |          | after a cfg reset, and a write of bit 2   | (3.3) and the otn transfer of every CTRL  |                                           |
+|       |          | alone still sends CTRL to the otn side.   | write (8.4).                              |                                           |
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R31-3 | minor    | The shortest hold paths are the two scan  | The plan gives the measured slacks, and   | sign-off slack (hold, shift and func at   |
+|       |          | links (+15.8 and +21.3 ps at FF), not the | mends a miss on the failing branch with   | FF); make VARIANT=1g25n eco-timing        |
+|       |          | register's loop, and a buffer at D would  | spare buffers.                            |                                           |
+|       |          | not mend them.                            |                                           |                                           |
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R31-4 | minor    | The ECO reroutes exactly the goal's 17    | The plan takes buf0 and buf2 first and    | sign-off goals: cells added, removed,     |
+|       |          | nets, so a hold fix would fail the goal.  | raises the goal by one net a buffer, with | moved and resized 0, nets rerouted 17     |
+|       |          | No goal bounded removed or resized cells. | its reason. Goals for removed and resized |                                           |
+|       |          |                                           | cells are added.                          |                                           |
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R31-5 | minor    | The worst setup path through the change   | Corrected in the plan: a clk_dsp counter  | sign-off slack (setup, func at SS)        |
+|       |          | was named wrongly.                        | read into rdata_q[2], +387 ps at SS.      |                                           |
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R31-6 | minor    | Applied twice, the change stops at the    | The plan gives the right reason, and the  | make VARIANT=1g25n eco-netlist-bad        |
+|       |          | read value check, not at the OA21 as the  | bad case looks for that message.          |                                           |
+|       |          | plan said, and the bad case looked only   |                                           |                                           |
+|       |          | at the exit status.                       |                                           |                                           |
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+| R31-7 | minor    | Chain 0 grows to 199 flops and now        | The integration notes give release 3.1's  | make check-scan LAYOUT=1g25n_eco; the     |
+|       |          | inverts. The integration notes give 198   | chain 0 (section 9), and the views carry  | views' chain map                          |
+|       |          | and no inversion.                         | the ECO's chain map.                      |                                           |
++-------+----------+-------------------------------------------+-------------------------------------------+-------------------------------------------+
+
+The bench has no check of its own that col_avail holds while bit 2 alone is
+written (R31-2); the otn transfer is the one of every CTRL write, which the
+release 1.1 checks cover.

@@ -140,23 +140,28 @@ that map.
 5. Timing
 =========
 
-Every new path starts and ends in clk_cfg (1.6 ns in the grade), apart from
-the scan links in shift mode at 100 MHz.
+Every new path ends in clk_cfg (1.6 ns in the grade). The scan links are
+timed in shift mode at 100 MHz as well.
 
-- Setup. The longest new path runs from the read address registers through
-  the read select, the AO21 and the AO32 to rdata_q[2]. It adds one AO21 and
-  about 22 um of wire to a path of release 3.0 that has several hundred
-  picoseconds of slack in clk_cfg.
-- Hold. The shortest new path is the register's own loop: QN, AO22, NAND2
-  and D, under 5 um of wire on one leaf. It has the shape of ctrl_q[0]'s loop
-  (QN, inverter, AO221, D), which meets hold at FF in release 3.0. clk_cfg's
-  skew is 4.0 ps at SS in release 3.0, so the paths from the other registers
-  meet hold with two gates or more in them. A hold miss would be mended only
-  with the cluster's spare buffers, inserted on the net at the D pin.
-- The scan links are direct wires, as every other link on the leaf.
+- Setup. The read-back term adds one AO21 and about 22 um of wire to the
+  paths into rdata_q[2]. The worst of them is a clk_dsp counter read
+  (u_dsp_events.gen_counter[5].value_q[2], 800 ps between the two clocks),
+  with +387 ps at SS on the ECO layout. The paths into the new register and
+  into irq_q have more than 1 ns.
+- Hold. The shortest new paths are the two scan links, each a direct wire
+  of under 1.5 um on one leaf: +15.8 ps (rst_delayed_q to the new flop) and
+  +21.3 ps (the new flop to ctrl_q[1]) at FF. The register's own loop (QN,
+  AO22, NAND2, D) has +42.9 ps, and the paths into irq_q and rdata_q[2] more
+  than 49 ps. clk_cfg's skew is 4.0 ps at SS in release 3.0.
+- A hold miss would be mended only with the cluster's spare buffers, on the
+  branch that misses (the SI net for a scan link), buf0 and buf2 first since
+  their tie nets are rerouted already. Each adds about 10 to 15 ps at FF.
+  Every extra net would raise the goal of section 7 by one, with its reason.
 
-Setup and hold on every new path are read at SS and FF after extraction
-(``make VARIANT=1g25n eco-timing``) and by sign-off.
+The slacks above were read on the ECO layout at FF and SS, in both modes,
+by an independent timing run of the review (*RXDF design review*, section 8).
+``make VARIANT=1g25n eco-timing`` reports the touched nets at SS and FF, and
+sign-off times every path.
 
 6. Antennas
 ===========
@@ -192,8 +197,9 @@ this order:
 
 The filler cells stay where they are, since no cell moves, and release 3.0
 has no metal fill. ``make VARIANT=1g25n eco-netlist-bad`` applies the change
-a second time to the ECO's own database and must stop, as it does once irq's
-OA21 no longer holds the reset on B.
+a second time to the ECO's own database and must stop with the message that
+read value bit 2 is no longer driven by an OR2, which is the first check the
+changed netlist fails.
 
 The nets whose wires change, and which bound the goal, are 17: the six new
 nets (enable_n, enable, next, hold_n, gate, read value), the write strobe and
@@ -216,7 +222,8 @@ block's common settings, runs the patched bench, and reads the ECO layout.
   renamed registers.
 - [frozen]: start is release 3.0's final DEF, and ports, pins, pin order,
   outline, placement, base layers and clock tree are kept.
-- goals: no cell added, none moved, at most 17 nets rerouted.
+- goals: no cell added, removed, moved or resized, and at most 17 nets
+  rerouted.
 
 ``make signoff`` builds release 3.1 after release 3.0 and runs the project's
 own checks on its layout, with the four-state reset check on its patched
@@ -231,8 +238,9 @@ The patched testbench checks the items below in its existing runs.
   as written.
 - irq is 0 while IRQ_OUT_ENABLE is 0 with enabled bits pending, and the
   sticky bits go on being set.
-- Writing 1 raises irq again in the cycle stated by the interface document,
-  and writing 0 drops it in the same cycle after the write.
+- Let H be the clk_cfg edge that completes a CTRL write, at which ctrl_q
+  loads and bvalid rises. With an enabled bit pending, a write of 1 raises
+  irq at H+1 and a write of 0 drops it at H+1.
 - A cfg reset alone restores 1, also while irq is high.
 - A CTRL write with byte 0 left out changes nothing.
 - IRQ_ENABLE and IRQ_STATUS behave as before.

@@ -531,7 +531,10 @@ enabled bit pending, irq therefore rises at the next clk_cfg edge after a
 write of IRQ_OUT_ENABLE = 1, and falls at that edge after a write of 0, in
 the same cycle as after a write of IRQ_ENABLE. While IRQ_OUT_ENABLE is 0,
 the sticky bits go on being set and IRQ_STATUS reads them, so no event is
-lost. IRQ_OUT_ENABLE gates the irq pin alone.
+lost. IRQ_OUT_ENABLE gates the irq pin alone. A CTRL write that changes
+bit 2 alone still sends the CTRL word to the otn side and may hold the next
+write for the wait of section 8.1, as every CTRL write does. The otn side
+then reloads the COL_ENABLE it holds, so col_avail does not move.
 
 The table below sets the two releases side by side.
 
