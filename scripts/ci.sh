@@ -22,9 +22,9 @@ step() {
   fi
 }
 
-# Release 1.1 and the two releases of the 1.25 GHz grade: the patched
-# sources against their own limits, beside the other checks, since each bench
-# mostly waits on one long compile
+# Releases 1.1, 2.0, 2.1 and 3.1: the patched sources against their own
+# limits, beside the other checks, since each bench mostly waits on one long
+# compile
 step eco-source make eco-source grade-design
 mkdir -p build/signoff
 signoff run signoff/rxdf_eco.toml --only lock,design,bench --out build/signoff/ci-eco > build/signoff/ci-eco.log 2>&1 &
@@ -33,6 +33,8 @@ signoff run signoff/rxdf_1g25.toml --only lock,design,bench --out build/signoff/
 grade_function=$!
 signoff run signoff/rxdf_1g25lp.toml --only lock,design,bench --out build/signoff/ci-1g25lp > build/signoff/ci-1g25lp.log 2>&1 &
 power_function=$!
+signoff run signoff/rxdf_1g25n_eco.toml --only lock,design,bench --out build/signoff/ci-1g25n_eco > build/signoff/ci-1g25n_eco.log 2>&1 &
+irq_function=$!
 
 # Release 3.0: its lock, and its floorplan through global placement, beside
 # release 1.0's flow
@@ -83,6 +85,7 @@ fi
 finish eco "$eco_function" rxdf_eco
 finish 1g25 "$grade_function" rxdf_1g25
 finish 1g25lp "$power_function" rxdf_1g25lp
+finish 1g25n_eco "$irq_function" rxdf_1g25n_eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
