@@ -319,16 +319,16 @@ $(ECO_BUILD)/synth/rxdf.v: $(FLOW_BUILD)/eco.key $(SYNTH_DIR)/rxdf.v
 	  || { tail -20 $(ECO_BUILD)/synth/eco_netlist.log; exit 1; }
 	grep "^ECO" $(ECO_BUILD)/synth/eco_netlist.log
 
-# Setup and hold through the touched nets, at SS and FF, on the final
-# report's extraction
+# Setup and hold through the touched nets, at SS and FF in both modes, on
+# the final report's extraction
 eco-timing: $(ECO_DEF)
-	@for corner in slow fast; do \
+	@for corner in slow fast; do for mode in func shift; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  echo "ECO nets, $$corner corner, mode func"; \
+	  echo "ECO nets, $$corner corner, mode $$mode"; \
 	  $(call run_layout_script,scripts/eco_timing.tcl,ECO_TIMING_LIBS="$$libs" ECO_TIMING_DESIGN=$(ECO_RESULTS)/6_final.odb \
-	    ECO_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef ECO_TIMING_SDC=constraints/func.sdc \
+	    ECO_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef ECO_TIMING_SDC=constraints/$$mode.sdc \
 	    ECO_TIMING_NETS=$(ECO_RESULTS)/eco_nets.txt) 2>&1 | sed -n '/^net /,$$p' || exit 1; \
-	done
+	done; done
 
 # The change applied a second time must stop, since its objects are gone
 ifeq ($(VARIANT),1g25n)

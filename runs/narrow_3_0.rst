@@ -88,6 +88,33 @@ track over, which the later routes cleared:
 The plan's rule of no east-zone overflow (*RXDF design review*, R10, and
 S2) is therefore met on release 3.0.
 
+The M6 setting rests on the detailed route, whose log counts the
+violations after each iteration. The table below sets narrow-f beside
+release 2.1's power-b, both read from the route logs of layouts built again
+in one checkout of release 3.1's sources (commit b19d3c6), with the same
+inputs as the runs. Release 3.0's final DEF of that build equals run
+release-3.0's, byte for byte.
+
++----------------------------------+--------------------+--------------------+
+| Detailed route                   | narrow-f (3.0)     | power-b (2.1)      |
++==================================+====================+====================+
+| M6 routing adjustment            | 0.10               | 0.25               |
++----------------------------------+--------------------+--------------------+
+| Violations after iteration 0     | 8,582              | 7,661              |
++----------------------------------+--------------------+--------------------+
+| Search iterations, and left      | 6 (0 to 5), 632    | 7 (0 to 6), 637    |
++----------------------------------+--------------------+--------------------+
+| Repair passes to 0               | 3 (28, 3, 3)       | 2 (20, 3)          |
++----------------------------------+--------------------+--------------------+
+| Hold buffers after the route,    | 407, 65 to 0       | 628, 178 to 0      |
+| and the reroute's violations     |                    |                    |
++----------------------------------+--------------------+--------------------+
+
+narrow-f starts 12% higher and needs one search iteration less, and both
+end with no violation. In both, most of what the search leaves is M4
+spacing (591 of 632, and 575 of 637), and M6 holds at most 4, so the lower
+M6 adjustment did not move the router's work onto M6.
+
 4. Spare cells
 ==============
 
