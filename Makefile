@@ -450,8 +450,9 @@ check-views-bad: $(VIEWS_CHECK)/block_slow.tsv
 	else echo "the read-back failed on the FF model at SS, as it must"; fi
 
 # The grade's LEF must keep release 1.0's outline and pins, which make views
-# LAYOUT=base writes. The bad case moves one pin by one M4 pitch, or on
-# release 3.0's new outline swaps two neighbouring stream pins.
+# LAYOUT=base writes, and release 3.1's must equal release 3.0's. The bad
+# case moves one pin by one M4 pitch, or on release 3.0's new outline swaps
+# two neighbouring stream pins.
 REFERENCE_LEF := $(abspath build/flow)/views/base/rxdf.lef
 
 # Release 3.0 has a new outline, so its pins keep only their names, layers,
@@ -461,6 +462,11 @@ LEF_CHECK_ARGS := $(if $(filter 1g25n 1g25n_eco,$(LAYOUT)),--new-outline)
 check-lef: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
 	@test -f $(REFERENCE_LEF) || { echo "No release 1.0 LEF at $(REFERENCE_LEF): make views LAYOUT=base"; exit 1; }
 	python3 scripts/lef_pins.py $(VIEWS_DIR)/rxdf.lef $(REFERENCE_LEF) $(LEF_CHECK_ARGS)
+ifeq ($(LAYOUT),1g25n_eco)
+	@test -f $(FLOW_BUILD)/views/1g25n/rxdf.lef || { echo "No release 3.0 LEF: make views VARIANT=1g25n"; exit 1; }
+	cmp $(VIEWS_DIR)/rxdf.lef $(FLOW_BUILD)/views/1g25n/rxdf.lef
+	@echo "release 3.1's LEF equals release 3.0's"
+endif
 
 check-lef-bad: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
 ifneq ($(filter 1g25n 1g25n_eco,$(LAYOUT)),)
@@ -489,13 +495,13 @@ endif
 # runs at SIGNOFF_CORES threads each, longest first, each with its own
 # folder, log, exit status and start and end times.
 # RECORD=--record renews the figures of runs/signoff.csv; without it sign-off
-# holds every release to them.
+# holds every release that has rows to them.
 OWN_CHECKS    := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
 RECORD        ?=
 SIGNOFF_LANES ?= 3
 SIGNOFF_CORES ?= 5
 # Run folder and configuration, longest run first
-SIGNOFF_RUNS  := 1g25lp:rxdf_1g25lp 1g25n:rxdf_1g25n 1g25n_eco:rxdf_1g25n_eco 1g25:rxdf_1g25 eco:rxdf_eco full:rxdf
+SIGNOFF_RUNS  := 1g25n_eco:rxdf_1g25n_eco 1g25lp:rxdf_1g25lp 1g25n:rxdf_1g25n 1g25:rxdf_1g25 eco:rxdf_eco full:rxdf
 
 .PHONY: layouts-base layouts-grades signoff-runs
 # Each layout builds serially inside, since the flow's stages share files.
@@ -507,10 +513,13 @@ layouts-grades:
 	$(MAKE) --no-print-directory -j1 VARIANT=1g25lp gds
 	$(MAKE) --no-print-directory -j1 VARIANT=1g25n gds eco eco-netlist
 
+# A configuration with no rows in runs/signoff.csv yet records its figures
+# in its first run, which the file then holds for the runs after it.
 # $(1) run folder, $(2) configuration
 define signoff_run
 	date +%s > build/signoff/$(1).time; \
-	signoff run signoff/$(2).toml -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff/$(1) \
+	record="$(RECORD)"; grep -q "^$(2)," runs/signoff.csv || record=--record; \
+	signoff run signoff/$(2).toml -j $(SIGNOFF_CORES) $$record --out build/signoff/$(1) \
 	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; \
 	date +%s >> build/signoff/$(1).time
 endef
