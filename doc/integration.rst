@@ -252,7 +252,8 @@ brought up in this order:
    reset, so frames from the decoder are accepted and held in the buffer
    meanwhile. Once the buffer is full the input stalls (s_axis_tready at 0)
    until the framer takes the first frame.
-4. Write CTRL = 0x3 (RX_ENABLE and COL_ENABLE). col_avail rises within 40
+4. Write CTRL = 0x3 (RX_ENABLE and COL_ENABLE), or 0x7 on release 3.1,
+   which keeps IRQ_OUT_ENABLE set (section 9.1). col_avail rises within 40
    clk_cfg cycles once two groups of a frame are held.
 5. Let the framer request frames.
 
@@ -1091,3 +1092,56 @@ pins swapped, fails. These views were built in a checkout of commit
 361c436, from a layout identical to run release-3.0's (the same final DEF),
 because the views script of the release's commit stopped on the spare
 flops' tied scan inputs.
+
+9. Release 3.1, the interrupt output enable
+===========================================
+
+Release 3.1 is release 3.0 with one new control bit, CTRL[2]
+IRQ_OUT_ENABLE, made as a metal-only ECO with release 3.0's spare cells
+(*RXDF release 3.1 ECO*). The die, pins, placement, clock trees, power grid
+and base layers are release 3.0's, so sections 8.1 to 8.3 and 8.5 apply as
+they stand, and the views' LEF is release 3.0's.
+
+9.1 What the chip sees change
+-----------------------------
+
+irq is 1 while IRQ_OUT_ENABLE is 1 and an enabled IRQ_STATUS bit is set.
+IRQ_OUT_ENABLE resets to 1 with rst_cfg_n, so a block that software does
+not touch behaves as release 3.0. Writing 0 silences one slice's irq line
+while its sticky bits go on being set, and writing 1 raises irq again one
+clk_cfg edge after the write completes if an enabled bit is pending
+(*RXDF interface and behaviour*, section 8.4). Software written for release
+3.0 must set bit 2 in every CTRL write, since a write of 0x1 or 0x3
+silences irq on release 3.1. Bring-up does not change: the order of
+section 2.6 holds step for step, and only the value written in its step 4
+carries bit 2.
+
+irq keeps its port budget and driver, since it still leaves the same
+register through the same buffer. The new logic ends in clk_cfg, and the
+worst new setup path, a clk_dsp counter read into rdata_q[2], has +387 ps
+at SS.
+
+9.2 Scan
+--------
+
+The new register is a spare flop linked into chain 0 in front of ctrl_q[1].
+Chain 0 therefore holds 199 registers and, being of odd length, now inverts
+the shifted data. The other chains are release 3.0's. The chain map of the
+views (rxdf_scan_chains.tsv) lists the register as spare_c19_flop0, its
+place in the layout, and a tester reads its value there.
+
+===========  =======  ======  ================
+Chains       Clock    Length  Data at scan_out
+===========  =======  ======  ================
+0            clk_cfg  199     inverted
+1 to 15      as release 3.0
+===========  =======  ======  ================
+
+9.3 Spare cells left
+--------------------
+
+The ECO used six spares of cluster c19 (one flop, one AO22, one NAND2, one
+NOR2, one inverter and one AO21). The block keeps 748 unused spares in 29
+clusters, with 115 flops, and c19 keeps 20. ``make spare-cells
+VARIANT=1g25n LAYOUT=1g25n_eco SPARE_POINT="X Y"`` lists the used ones and
+gives only unused ones for the next change.
