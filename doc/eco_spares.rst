@@ -17,7 +17,7 @@ registers is given in *RXDF interface and behaviour*, sections 3.2, 8.2 and
 The change needs a new register and new logic after release 3.0's tape-out,
 so it is made as a metal-only engineering change order (ECO) on the routed
 3.0 database, with the spare cells that release 3.0 placed for this purpose
-(*RXDF implementation plan*, section 15.7) and nothing else. No cell is
+(*RXDF design plan*, section 15.7) and nothing else. No cell is
 added, moved or resized, and the base layers stay those of release 3.0.
 Releases 1.0 to 3.0 stay buildable and signed off as they are.
 

@@ -1181,3 +1181,17 @@ standard cells) and a static drop of 1.07%, at bank 4. The one planned
 figure that moved is M6's routing adjustment, 0.10 everywhere instead of
 none over the macros alone, since the router's region adjustment only cuts
 capacity (run narrow-b).
+
+16. Release 3.1 ECO
+===================
+
+Release 3.1 adds CTRL[2] IRQ_OUT_ENABLE, which gates the irq output while
+the sticky bits go on being set, and resets to 1 with rst_cfg_n. It is a
+metal-only ECO on release 3.0's routed layout, made with the spare cells of
+section 15.7 and nothing else. The gate-by-gate plan is *RXDF release 3.1
+ECO*: six spares of cluster c19, next to the register file's control
+registers, make the register, its write and hold, its reset to 1, the
+read-back term and the irq gate. The register is a spare flop already on
+clk_cfg's leaf, so the clock trees are release 3.0's, and it joins scan
+chain 0 on metal. 17 nets are rerouted and no cell is added, moved or
+resized. The ECO leaves 748 spares for the next change.
