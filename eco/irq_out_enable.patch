@@ -437,7 +437,7 @@
      limit = $realtime + ctrl_settle_ns;
      while ($realtime < limit) @(posedge clk_otn);
      repeat (200) begin
-@@ -1824,6 +1956,29 @@
+@@ -1824,6 +1956,34 @@
      check_counters("reset_cfg and COL_ENABLE");
    endtask
  
@@ -462,12 +462,17 @@
 +    expect_register(REG_CTRL, CTRL_RESET, "CTRL after a cfg reset with irq high");
 +    expect_irq_step(REG_IRQ_ENABLE, enable, 4'hF, 1'b1, "IRQ_ENABLE written after a cfg reset with irq high");
 +    check_counters("reset_cfg and IRQ_OUT_ENABLE");
++
++    // COL_ENABLE back at 1, as the step before leaves it, so that the otn
++    // side holds 1 when the next step's otn reset ends with CTRL in reset
++    enable_column_port();
++    wait_delivered();
 +  endtask
 +
    // All three resets, ending otn, dsp, then cfg, with frames arriving while
    // rst_cfg_n is still low. Nothing may be offered until COL_ENABLE is written.
    task automatic reset_all_cfg_last();
-@@ -1955,18 +2110,18 @@
+@@ -1955,18 +2115,18 @@
      irq_enable_model = 7'h21;
      expect_register(REG_IRQ_ENABLE, 32'h21, "IRQ_ENABLE written data first");
      write_register(REG_CTRL, 32'h0000_0000, 4'b1110);
@@ -490,7 +495,7 @@
            begin
              int count_before = write_accept_count;
              do @(posedge clk_cfg); while (write_accept_count == count_before);
-@@ -2029,11 +2184,11 @@
+@@ -2029,11 +2189,11 @@
      check_counters("regs back-to-back events");
  
      // RX_ENABLE holds the descriptor beat
@@ -504,7 +509,7 @@
      wait_delivered();
  
      // Level and availability while the framer waits
-@@ -2143,6 +2298,138 @@
+@@ -2143,6 +2303,138 @@
      write_register(REG_IRQ_STATUS, 32'h0000_0008);
      expected.irq_status[3] = 1'b0;
      check_counters("regs irq cleared");
@@ -643,7 +648,7 @@
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2236,7 +2523,7 @@
+@@ -2236,7 +2528,7 @@
      if (col_avail !== 1'b1) fail("col_avail fell while its frame waited for a request");
  
      // A write of COL_ENABLE = 0 withdraws the offer and keeps the frame
@@ -652,7 +657,7 @@
      limit = $realtime + ctrl_settle_ns;
      while (col_avail === 1'b1 && $realtime < limit) @(posedge clk_otn);
      expect_no_avail(300, "COL_ENABLE written 0 with a frame offered");
-@@ -2289,7 +2576,7 @@
+@@ -2289,7 +2581,7 @@
    // number of otn cycles after the write is accepted
    task automatic request_after_clearing_write(int offset);
      fork
@@ -661,7 +666,7 @@
        begin
          int count_before = write_accept_count;
          do @(posedge clk_otn); while (write_accept_count == count_before);
-@@ -2318,7 +2605,7 @@
+@@ -2318,7 +2610,7 @@
      // Cycle of the fall, with an ignored request in the first cycle at 0
      fall_request_cycle = -1;
      framer_mode = FRAMER_ON_FALL;
@@ -670,7 +675,7 @@
      while (fall_request_cycle < 0 && $realtime < col_enable_fall_until) @(posedge clk_otn);
      framer_mode = FRAMER_MANUAL;
      if (fall_request_cycle < 0) begin
-@@ -2407,6 +2694,7 @@
+@@ -2407,6 +2699,7 @@
      repeat (20) @(posedge clk_otn);
      $display("NOTE %0d frames accepted, %0d delivered, %0d dropped", frame_number, frames_delivered, frames_dropped_seen);
      $display("NOTE %0d writes waited at most %0d clk_cfg cycles from their valids (bound %0d)", write_wait_checked, write_wait_max, WRITE_WAIT_BOUND);
