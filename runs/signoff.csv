@@ -61,6 +61,22 @@ rxdf_1g25n,setup_slack_ns,0.0706
 rxdf_1g25n,synth_cells,44358
 rxdf_1g25n,timed_endpoints,46428
 rxdf_1g25n,wire_length_um,472742
+rxdf_1g25n_eco,bench_input_stall_cycles,0
+rxdf_1g25n_eco,bench_otuc4_frame_cycles,956
+rxdf_1g25n_eco,cell_area_um2,8290.42
+rxdf_1g25n_eco,cell_power_mw,31.7553
+rxdf_1g25n_eco,core_area_um2,16599.3
+rxdf_1g25n_eco,die_area_um2,17996.2
+rxdf_1g25n_eco,excepted_endpoints,608
+rxdf_1g25n_eco,exceptions,14
+rxdf_1g25n_eco,hold_slack_ns,0.010286
+rxdf_1g25n_eco,max_delays_ns,0.8
+rxdf_1g25n_eco,period_ns,0.8
+rxdf_1g25n_eco,power_mw,66.3867
+rxdf_1g25n_eco,setup_slack_ns,0.0706
+rxdf_1g25n_eco,synth_cells,44291
+rxdf_1g25n_eco,timed_endpoints,46432
+rxdf_1g25n_eco,wire_length_um,472786
 rxdf_eco,bench_input_stall_cycles,0
 rxdf_eco,bench_otuc4_frame_cycles,956
 rxdf_eco,cell_area_um2,8235.25
