@@ -62,6 +62,8 @@ narrow-d               GDS           +44 ps     0      +9.9 ps     0            
 narrow-e               GDS           +49 ps     0      +10.3 ps    0             0           -           sign-off
 narrow-f               GDS           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
 release-3.0            GDS           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
+spares-a               ECO           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
+release-3.1            GDS           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -127,3 +129,11 @@ by sign-off's timing, logic and routing checks. Their overflow is that of
 the final global route after the repair. Run release-3.0 is the
 clean-checkout build of all five releases (*Release run release-3.0*), with
 narrow-f's layout.
+
+Run spares-a is release 3.1's ECO on release 3.0's routed layout (*Run
+record: release 3.1 ECO (spares)*), timed by sign-off's frozen, slack,
+equivalence, rtl, routing and clocks checks. Its overflow is that of the
+ECO's incremental global route, and its area that of release 3.0, since no
+cell changed. Run release-3.1 is the clean-checkout build of all six
+releases (*Release run release-3.1*), which gave release 3.1 its first
+whole sign-off run.
