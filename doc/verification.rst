@@ -408,3 +408,96 @@ VARIANT=1g25n`` lists them on the final layout and fails on a spare with an
 open input (``make spare-cells-bad``). ``make xcheck
 XCHECK_SOURCE=build/power/source`` found no control output unknown after
 reset on release 3.0's sources, which are release 2.1's.
+
+7. Release 3.1
+==============
+
+Release 3.1 runs release 3.0's testbench with eco/irq_out_enable.patch
+applied after release 1.1's and release 2.1's patches (``make
+irq-source``), at the grade's clocks. The patch adds IRQ_OUT_ENABLE to the
+reference model (CTRL_RESET becomes 0x5, and irq_level() gives the irq that
+CTRL, IRQ_STATUS and IRQ_ENABLE call for) and to the bench, which keeps a
+three-bit CTRL and writes 0x5 and 0x7 where it wrote 0x1 and 0x3, so that
+the earlier checks still run with irq enabled. The design file keeps its 12
+runs, and the new checks stand in the runs listed below.
+
++---------------------------------------------------+-----------+
+| Check                                             | Run       |
++===================================================+===========+
+| CTRL reads 0x5 after the first reset; irq is 0 in | every run |
+| every cycle while IRQ_OUT_ENABLE is 0 and while   |           |
+| the cfg logic is in reset; CTRL against the model |           |
++---------------------------------------------------+-----------+
+| With bit 3 pending, a write of 0 drops irq and a  | regs      |
+| write of 1 raises it exactly one clk_cfg edge     |           |
+| after the edge that raises bvalid; writes of      |           |
+| IRQ_ENABLE move irq at that edge, as in 3.0       |           |
++---------------------------------------------------+-----------+
+| CTRL writes without byte 0 change neither CTRL    | regs      |
+| nor irq, at both values of bit 2                  |           |
++---------------------------------------------------+-----------+
+| Events while silenced set bits 0, 3 and 5, which  | regs      |
+| IRQ_STATUS returns; writing 1 then raises irq     |           |
++---------------------------------------------------+-----------+
+| A CTRL write swept across the edge that sets a    | regs      |
+| dsp bit (a discarded word) and an otn bit (an     |           |
+| ignored request): no event is lost, one lands on  |           |
+| the CTRL edge itself, irq is never early          |           |
++---------------------------------------------------+-----------+
+| A dsp or otn reset alone in mid-frame leaves CTRL | reset_dsp,|
+| as written and irq gated; a write of 1 raises it  | reset_otn |
++---------------------------------------------------+-----------+
+| A cfg reset with IRQ_OUT_ENABLE at 0, and with    | reset_cfg |
+| irq high: irq is 0 in and after it, CTRL reads    |           |
+| 0x5, and a pending bit raises irq once            |           |
+| IRQ_ENABLE is written again                       |           |
++---------------------------------------------------+-----------+
+
+Each new check was seen to fail on a wrong copy of the RTL, made outside
+the sources and run in the simulator: bit 2 resetting to 0, irq not gated,
+the gate one edge early and one edge late, bit 2 written without byte 0's
+strobe, bit 2 read as 0, an otn sticky set lost in a CTRL write, a CTRL
+write decoded as a W1C, a dsp or an otn reset setting bit 2, and bit 2 not
+writable. Each copy failed at least one run, and release 3.0's RTL fails
+regs and reset_cfg under the patched bench. The 12 runs passed in the
+simulator and in its Verilator front end at the defaults and at the grade,
+and regs with seeds 2 to 8 at both clock sets. The workload gives 956
+cycles and no stall.
+
+The bench does not compare the edge at which CTRL[1:0] take a write with
+bit 2's, since those bits act at the pins only some 40 clk_cfg cycles later
+on the otn side, and it judges irq in every cycle only while
+IRQ_OUT_ENABLE is 0. The sweep against the otn bit finds the CTRL edge
+within four of its eight passes at the clocks tried; at another clock ratio
+it would fail with "did not reach the edge" rather than pass without the
+case.
+
+``make xcheck XCHECK_SOURCE=build/irq/source`` found no control output
+unknown after reset on release 3.1's sources.
+
+Run release-3.1 ran sign-off's function checks on release 3.1 at commit
+a674abd (*Release run release-3.1*): the bench passed 17 of 17 items, the
+bench on the fresh synthesis and on the ECO's final netlist (gatesim) 24
+of 24, and coverage was 99.5% of lines and 99.2% of branches. Mutants
+were caught 29 of 30 in the whole design and 16 of 20 in the control
+logic, against bars of 26 and 14. None of the 50 mutants drawn lay in the
+new logic (ctrl_q[2], the irq gate or the read-back term), so the wrong
+copies above are the only mutation test of it. Mutants 14, 90, 92 and 104
+survive as on release 3.0, for the reasons of sections 2 and 5.
+
+Mutant 102 drops the reload of the otn configuration at the end of an
+otn reset. On release 3.0 reset_cfg catches it in the step with all three
+resets and cfg released last, whose otn side must give up a COL_ENABLE of
+1. On release 3.1 it survived: the new step before it, with its CTRL write
+and two cfg resets, left COL_ENABLE at 0 on both sides, so the missing
+reload no longer changed what the otn side held. Commit c88bccb ends the
+new step by writing COL_ENABLE 1 again and waiting for the held frames,
+as the step before it does. In the simulator, reset_cfg then fails on a
+copy of release 3.1's RTL with that mutation (col_avail 1 while
+COL_ENABLE is 0, seeds 1 to 3), as it does on release 3.0 with the old
+bench. On the unmutated sources the ten tests pass with seed 1 at the
+defaults and at the grade, and so do the two reset_ratio runs of the
+design file. Sign-off's bench check passed 17 of 17 on commit 03a9151,
+which holds the new step, in release 3.1's release run. That run's
+mutants check had not ended when this was written, so the catch of mutant
+102 rests on the simulator runs above.
