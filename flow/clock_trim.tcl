@@ -143,7 +143,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     set net  [$port getNet]
     drop_wire $net
     set name "${clock}_register_delay_trim_$round"
-    set inst [odb::dbInst_create $block $delay_master $name]
+    set inst [odb::dbInst_create $block $::delay_master $name]
     set out  [odb::dbNet_create $block ${name}_clk]
     $out setSigType CLOCK
     foreach iterm [$net getITerms] {
