@@ -7,17 +7,20 @@ EMPTY       :=
 SPACE       := $(EMPTY) $(EMPTY)
 COMMA       := ,
 
-# Layout variant: base builds releases 1.0 and 1.1 from rtl/, 1g25 the
-# 1.25 GHz grade of release 2.0 from release 1.1's patched sources, 1g25lp
-# release 2.1 from those sources with the clock gating patch on top, and
-# 1g25n release 3.0, the narrow die, from release 2.1's sources, and release
-# 3.1 as its ECO, each in a build folder of its own. The constraints read the
-# grade from RXDF_GRADE.
+# Layout variant: 1g25r builds release 3.2 from release 3.1's sources with the
+# repair patch on top, in release 3.0's die. The others build earlier
+# layouts: base release 1.0 from rtl/, 1g25 release 2.0 from release 1.1's
+# patched sources, 1g25lp release 2.1 from those sources with the clock gating
+# patch on top, and 1g25n release 3.0, the narrow die, from release 2.1's
+# sources. Each has a build folder of its own. The constraints read the grade
+# from RXDF_GRADE.
 VARIANT     ?= base
 ECO_BUILD   := $(abspath build/eco)
 ECO_SOURCE  := build/eco/source
 POWER_BUILD := $(abspath build/power)
 POWER_SOURCE := build/power/source
+REPAIR_BUILD  := $(abspath build/repair)
+REPAIR_SOURCE := build/repair/source
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 RTL_ORDER   := $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 ifeq ($(VARIANT),base)
@@ -39,8 +42,13 @@ FLOW_BUILD  := $(abspath build/1g25n)
 RTL_FILES   ?= $(addprefix $(POWER_SOURCE)/,$(RTL_ORDER))
 SOURCE_KEY  := $(POWER_BUILD)/design.json
 export RXDF_GRADE := 1g25
+else ifeq ($(VARIANT),1g25r)
+FLOW_BUILD  := $(abspath build/1g25r)
+RTL_FILES   ?= $(addprefix $(REPAIR_SOURCE)/,$(RTL_ORDER))
+SOURCE_KEY  := $(REPAIR_BUILD)/design.json
+export RXDF_GRADE := 1g25
 else
-$(error VARIANT must be base, 1g25, 1g25lp or 1g25n)
+$(error VARIANT must be base, 1g25, 1g25lp, 1g25n or 1g25r)
 endif
 FLOW_SDC    ?= constraints/rxdf.sdc
 OFFSETS_SDC := constraints/offsets.sdc
@@ -60,7 +68,7 @@ CELL_LEFS   := $(LAYOUT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.l
 
 FLOORPLAN_INPUTS := flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/pins.tcl flow/port_order.tcl flow/macro_place.tcl flow/pdn.tcl \
-                    $(if $(filter 1g25n,$(VARIANT)),flow/spare_cells.tcl)
+                    $(if $(filter 1g25n 1g25r,$(VARIANT)),flow/spare_cells.tcl)
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/export.tcl
 GROUTE_INPUTS    := flow/global_route.tcl flow/report_timing.tcl flow/route_prepare.tcl tools/estimate_rules.tcl
 CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl $(OFFSETS_SDC) \
@@ -68,7 +76,7 @@ CTS_INPUTS       := flow/clock_tree.tcl flow/clock_prepare.tcl flow/clock_finish
 ROUTE_INPUTS     := flow/route_prepare.tcl flow/clock_trim.tcl flow/route_fix.tcl tools/estimate_rules.tcl
 FINAL_INPUTS     := flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place groute images cts route gds eco eco-source power-source irq-source grade-design check-lef check-lef-bad eco-netlist eco-netlist-bad eco-timing views check-views check-views-bad signoff \
+.PHONY: all synth floorplan place groute images cts route gds eco-source power-source irq-source repair-source grade-design check-lef check-lef-bad views check-views check-views-bad signoff \
         equivalence early check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-holdfix check-vt \
         check-cells-bad check-scan check-scan-bad spare-cells spare-cells-bad census census-bad power-census power-census-bad layout-image ci-flow congestion-edges cfg-window clean FORCE
 all: groute
@@ -207,24 +215,15 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS_MAKE) -o $(FINAL_DEF) do-gds
 
 # ----------------------------------------------------------------------------
-# Release 1.1 ECO
+# Patched sources
 # ----------------------------------------------------------------------------
-# The patches of eco/ are applied to a copy of rtl/, tb/ and design.json, and
-# the copy's design.json names the copied files from the project's root. The
-# layout change is a stage of its own on the final 1.0 database, run as the
-# flow variant eco and finished by the flow's final report and GDS merge.
+# Each release's patches are applied to a copy of the sources it builds on,
+# and the copy's design.json names the copied files from the project's root.
+# Release 1.1's patch of eco/ comes first.
 ECO_PATCHES := eco/col_enable_reset.patch
-ECO_NAME    := $(if $(filter 1g25n,$(VARIANT)),1g25n_eco,eco)
-ECO_CHANGE  := $(if $(filter 1g25n,$(VARIANT)),flow/eco_irq_change.tcl,flow/eco_change.tcl)
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/$(ECO_NAME)
-ECO_DEF     := $(ECO_RESULTS)/6_final.def
-ECO_GDS     := $(ECO_RESULTS)/6_final.gds
 
 $(ECO_BUILD)/source.key: FORCE
 	@$(call update_key,$@,design.json $(RTL_SOURCES) $(wildcard rtl/macros/*) $(wildcard tb/*) $(ECO_PATCHES))
-
-$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
-	@$(call update_key,$@,$< flow/eco.tcl flow/eco_lookup.tcl flow/route_prepare.tcl $(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_again.tcl)
 
 eco-source: $(ECO_BUILD)/design.json
 
@@ -265,17 +264,32 @@ $(IRQ_BUILD)/design.json: $(IRQ_BUILD)/source.key
 	patch -p1 --quiet --no-backup-if-mismatch -d $(IRQ_SOURCE) < $(IRQ_PATCH)
 	sed -e 's#"\(rtl\|tb\)/#"$(IRQ_SOURCE)/\1/#' $(IRQ_SOURCE)/design.json > $@
 
+# Release 3.2's sources are release 3.1's with the repair on top
+REPAIR_PATCH := repair/otn_status_last_desc.patch
+
+$(REPAIR_BUILD)/source.key: $(IRQ_BUILD)/design.json FORCE
+	@$(call update_key,$@,$(IRQ_BUILD)/source.key $(REPAIR_PATCH))
+
+repair-source: $(REPAIR_BUILD)/design.json
+
+$(REPAIR_BUILD)/design.json: $(REPAIR_BUILD)/source.key
+	rm -rf $(REPAIR_SOURCE) && mkdir -p $(REPAIR_SOURCE)
+	cp -r $(IRQ_SOURCE)/rtl $(IRQ_SOURCE)/tb $(IRQ_SOURCE)/design.json $(REPAIR_SOURCE)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(REPAIR_SOURCE) < $(REPAIR_PATCH)
+	sed -e 's#"\(rtl\|tb\)/#"$(REPAIR_SOURCE)/\1/#' $(REPAIR_SOURCE)/design.json > $@
+
 # A grade's design file is that of the release it builds on, with the
 # grade's clocks in its clocks and bench runs: release 1.1's for release 2.0,
-# and the clock gating sources' for releases 2.1 and 3.0.
+# the clock gating sources' for releases 2.1 and 3.0, and the repaired
+# sources' for release 3.2.
 GRADE_DESIGN  := build/1g25/design.json
 POWER_DESIGN  := build/1g25lp/design.json
 NARROW_DESIGN := build/1g25n/design.json
-IRQ_DESIGN    := build/1g25n_eco/design.json
+REPAIR_DESIGN := build/1g25r/design.json
 
-grade-design: $(GRADE_DESIGN) $(POWER_DESIGN) $(NARROW_DESIGN) $(IRQ_DESIGN)
+grade-design: $(GRADE_DESIGN) $(POWER_DESIGN) $(NARROW_DESIGN) $(REPAIR_DESIGN)
 
-$(IRQ_DESIGN): $(IRQ_BUILD)/design.json scripts/grade_design.py
+$(REPAIR_DESIGN): $(REPAIR_BUILD)/design.json scripts/grade_design.py
 	mkdir -p $(dir $@)
 	python3 scripts/grade_design.py $< $@
 
@@ -291,78 +305,6 @@ $(POWER_DESIGN): $(POWER_BUILD)/design.json scripts/grade_design.py
 	mkdir -p $(dir $@)
 	python3 scripts/grade_design.py $< $@
 
-# Sign-off compares release 1.1's layout with the netlist after the same
-# change, since the change stores a register inverted, which synthesis would
-# not. Release 3.1 stores its register as the RTL does, so its layout is
-# compared with a synthesis of its own sources.
-ifeq ($(VARIANT),1g25n)
-ECO_NETLIST := build/1g25n_eco/synth/rxdf.v
-IRQ_RTL     := $(addprefix $(IRQ_SOURCE)/,$(RTL_ORDER))
-else
-ECO_NETLIST := $(ECO_BUILD)/synth/rxdf.v
-endif
-
-eco-netlist: $(ECO_NETLIST)
-
-build/1g25n_eco/synth.key: $(IRQ_BUILD)/design.json FORCE
-	@$(call update_key,$@,$(IRQ_RTL) $(FLOW_SDC) $(OFFSETS_SDC) tools/synth.tcl tools/tools.mk)
-
-build/1g25n_eco/synth/rxdf.v: build/1g25n_eco/synth.key
-	rm -rf $(dir $@)
-	$(call run_synthesis,$(dir $@),$(FLOW_SDC),$(IRQ_RTL))
-	cat $(FLOW_SDC) $(OFFSETS_SDC) > $(dir $@)rxdf.sdc
-
-$(ECO_BUILD)/synth/rxdf.v: $(FLOW_BUILD)/eco.key $(SYNTH_DIR)/rxdf.v
-	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
-	$(call run_layout_script,flow/eco_netlist.tcl,ECO_LEFS="$(CELL_LEFS)" ECO_LIBS="$(SLOW_LIBS)" \
-	  ECO_NETLIST_IN=$(SYNTH_DIR)/rxdf.v ECO_NETLIST_OUT=$@) > $(ECO_BUILD)/synth/eco_netlist.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/synth/eco_netlist.log; exit 1; }
-	grep "^ECO" $(ECO_BUILD)/synth/eco_netlist.log
-
-# Setup and hold through the touched nets, at SS and FF in both modes, on
-# the final report's extraction
-eco-timing: $(ECO_DEF)
-	@for corner in slow fast; do for mode in func shift; do \
-	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  echo "ECO nets, $$corner corner, mode $$mode"; \
-	  $(call run_layout_script,scripts/eco_timing.tcl,ECO_TIMING_LIBS="$$libs" ECO_TIMING_DESIGN=$(ECO_RESULTS)/6_final.odb \
-	    ECO_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef ECO_TIMING_SDC=constraints/$$mode.sdc \
-	    ECO_TIMING_NETS=$(ECO_RESULTS)/eco_nets.txt) 2>&1 | sed -n '/^net /,$$p' || exit 1; \
-	done; done
-
-# The change applied a second time must stop, since its objects are gone
-ifeq ($(VARIANT),1g25n)
-eco-netlist-bad: $(ECO_DEF)
-	@if $(call run_layout_script,flow/eco_again.tcl,ECO_AGAIN_DB=$(ECO_RESULTS)/6_final.odb \
-	  ECO_CHANGE=$(abspath $(ECO_CHANGE))) > $(ECO_RESULTS)/eco_twice.log 2>&1; then \
-	  echo "the change was applied twice"; exit 1; fi
-	@grep "^ECO-STOP: the driver of read value bit 2" $(ECO_RESULTS)/eco_twice.log || \
-	  { echo "the change stopped, but not on the read value it changed"; tail -3 $(ECO_RESULTS)/eco_twice.log; exit 1; }
-	@echo "the change stopped on a changed netlist, as it must"
-else
-eco-netlist-bad: $(ECO_NETLIST)
-	@if $(call run_layout_script,flow/eco_netlist.tcl,ECO_LEFS="$(CELL_LEFS)" ECO_LIBS="$(SLOW_LIBS)" \
-	  ECO_NETLIST_IN=$(ECO_NETLIST) ECO_NETLIST_OUT=$(ECO_BUILD)/synth/rxdf_twice.v) > $(ECO_BUILD)/synth/eco_twice.log 2>&1; then \
-	  echo "the change was applied twice"; exit 1; \
-	else grep "^ECO-STOP" $(ECO_BUILD)/synth/eco_twice.log; echo "the change stopped on a changed netlist, as it must"; fi
-endif
-
-eco: $(ECO_GDS)
-
-$(ECO_DEF): $(FLOW_BUILD)/eco.key $(FINAL_DEF)
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(ORFS_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
-	for sdc in 6_0_start 6_1_fill 5_route; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
-	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_CHAIN_MAP=$(ECO_RESULTS)/scan_chains.tsv \
-	  ECO_SPARE_LIST=$(ECO_RESULTS)/eco_spares.txt
-	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report
-	grep "^ECO" $(ORFS_WORK)/logs/asap7/rxdf/$(ECO_NAME)/6_0_eco.log
-
-$(ECO_GDS): $(ECO_DEF)
-	$(ORFS_MAKE) FLOW_VARIANT=$(ECO_NAME) do-gds
-
 layout-image: $(FINAL_DEF)
 	mkdir -p doc/images
 	$(call run_picture_script,flow/routed_image.tcl,IMAGE_LEF="$(CELL_LEFS)" IMAGE_DEF=$(FINAL_DEF) \
@@ -372,15 +314,8 @@ layout-image: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Layout of the views and checks
 # ----------------------------------------------------------------------------
-# The views and the checks below read release 1.1's ECO layout, or release
-# 1.0's with LAYOUT=base. Both share the placement and the scan chains.
-ifneq ($(filter 1g25 1g25lp,$(VARIANT)),)
+# The views and the checks below read the final layout of the variant.
 LAYOUT         := $(VARIANT)
-else ifeq ($(VARIANT),1g25n)
-LAYOUT         ?= 1g25n
-else
-LAYOUT         ?= eco
-endif
 LAYOUT_RESULTS := $(ORFS_WORK)/results/asap7/rxdf/$(LAYOUT)
 LAYOUT_DEF     := $(LAYOUT_RESULTS)/6_final.def
 LAYOUT_DB      := $(LAYOUT_RESULTS)/6_final.odb
@@ -449,27 +384,26 @@ check-views-bad: $(VIEWS_CHECK)/block_slow.tsv
 	  echo "the read-back passed the FF model at SS"; exit 1; \
 	else echo "the read-back failed on the FF model at SS, as it must"; fi
 
-# The grade's LEF must keep release 1.0's outline and pins, which make views
-# LAYOUT=base writes, and release 3.1's must equal release 3.0's. The bad
-# case moves one pin by one M4 pitch, or on release 3.0's new outline swaps
-# two neighbouring stream pins.
+# Release 3.2's LEF must keep release 3.0's outline and pins, and the
+# grades' LEFs release 1.0's, which make views VARIANT=1g25n and make views
+# write. The bad case moves one pin by one M4 pitch, or on release 3.0's new
+# outline swaps two neighbouring stream pins.
+ifeq ($(LAYOUT),1g25r)
+REFERENCE_LEF := $(abspath build/1g25n)/views/1g25n/rxdf.lef
+else
 REFERENCE_LEF := $(abspath build/flow)/views/base/rxdf.lef
+endif
 
 # Release 3.0 has a new outline, so its pins keep only their names, layers,
 # edges and order along each edge.
-LEF_CHECK_ARGS := $(if $(filter 1g25n 1g25n_eco,$(LAYOUT)),--new-outline)
+LEF_CHECK_ARGS := $(if $(filter 1g25n,$(LAYOUT)),--new-outline)
 
 check-lef: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
-	@test -f $(REFERENCE_LEF) || { echo "No release 1.0 LEF at $(REFERENCE_LEF): make views LAYOUT=base"; exit 1; }
+	@test -f $(REFERENCE_LEF) || { echo "No reference LEF at $(REFERENCE_LEF)"; exit 1; }
 	python3 scripts/lef_pins.py $(VIEWS_DIR)/rxdf.lef $(REFERENCE_LEF) $(LEF_CHECK_ARGS)
-ifeq ($(LAYOUT),1g25n_eco)
-	@test -f $(FLOW_BUILD)/views/1g25n/rxdf.lef || { echo "No release 3.0 LEF: make views VARIANT=1g25n"; exit 1; }
-	cmp $(VIEWS_DIR)/rxdf.lef $(FLOW_BUILD)/views/1g25n/rxdf.lef
-	@echo "release 3.1's LEF equals release 3.0's"
-endif
 
 check-lef-bad: $(VIEWS_DIR)/rxdf.gds scripts/lef_pins.py
-ifneq ($(filter 1g25n 1g25n_eco,$(LAYOUT)),)
+ifeq ($(LAYOUT),1g25n)
 	@sed -e 's/s_axis_tdata\[0\]/SWAPPED/g; s/s_axis_tdata\[1\]/s_axis_tdata[0]/g; s/SWAPPED/s_axis_tdata[1]/g' \
 	  $(VIEWS_DIR)/rxdf.lef > $(VIEWS_CHECK)/rxdf_moved_pin.lef
 else
@@ -483,78 +417,42 @@ endif
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The patched sources are made first. The independent layouts then build
-# side by side at their pinned thread counts: release 1.0 with its ECO in one
-# lane, and the three layouts that read the patched sources one after the
-# other in the second, with release 3.1's ECO after release 3.0.
-# The project's own checks run next, on each of the six layouts, since
-# sign-off copies a layout at its start but reads the netlists and the GDS
-# later on. The four-state checks of release 1.1 and later run on their
-# patched sources. Every check runs, and any failure fails the target.
-# The six sign-off runs then share the cores as a pool of SIGNOFF_LANES
-# runs at SIGNOFF_CORES threads each, longest first, each with its own
-# folder, log, exit status and start and end times.
-# RECORD=--record renews the figures of runs/signoff.csv; without it sign-off
-# holds every release that has rows to them.
-OWN_CHECKS    := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census
-RECORD        ?=
-SIGNOFF_LANES ?= 3
-SIGNOFF_CORES ?= 5
-# Run folder and configuration, longest run first
-SIGNOFF_RUNS  := 1g25n_eco:rxdf_1g25n_eco 1g25lp:rxdf_1g25lp 1g25n:rxdf_1g25n 1g25:rxdf_1g25 eco:rxdf_eco full:rxdf
+# Release 3.2 is built and signed off here. Release 3.0's layout builds beside
+# it, since release 3.2 keeps its outline and pins and sign-off compares them.
+# The project's own checks then run on release 3.2's layout, the four-state
+# reset check on its sources. Every check runs, and any failure fails the
+# target. RECORD=--record renews the figures of runs/signoff.csv; without it
+# sign-off holds the release to its rows, or records them if it has none.
+OWN_CHECKS     := xcheck check-floorplan check-clocks check-holdfix check-vt check-scan census spare-cells
+RECORD         ?=
+SIGNOFF_CORES  ?= 14
+SIGNOFF_CONFIG := rxdf_1g25r
 
-.PHONY: layouts-base layouts-grades signoff-runs
+.PHONY: layout-narrow layout-repair
 # Each layout builds serially inside, since the flow's stages share files.
-layouts-base:
-	$(MAKE) --no-print-directory -j1 VARIANT=base $(FINAL_GDS) $(ECO_GDS) $(ECO_NETLIST)
+layout-narrow:
+	$(MAKE) --no-print-directory -j1 VARIANT=1g25n gds
 
-layouts-grades:
-	$(MAKE) --no-print-directory -j1 VARIANT=1g25 gds grade-design
-	$(MAKE) --no-print-directory -j1 VARIANT=1g25lp gds
-	$(MAKE) --no-print-directory -j1 VARIANT=1g25n gds eco eco-netlist
-
-# A configuration with no rows in runs/signoff.csv yet records its figures
-# in its first run, which the file then holds for the runs after it.
-# $(1) run folder, $(2) configuration
-define signoff_run
-	date +%s > build/signoff/$(1).time; \
-	record="$(RECORD)"; grep -q "^$(2)," runs/signoff.csv || record=--record; \
-	signoff run signoff/$(2).toml -j $(SIGNOFF_CORES) $$record --out build/signoff/$(1) \
-	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; \
-	date +%s >> build/signoff/$(1).time
-endef
-
-signoff-runs:
-	@mkdir -p build/signoff
-	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_LANES) -I RUN bash -c \
-	  'run=RUN; run=$${run%%:*}; config=RUN; config=$${config#*:}; $(call signoff_run,$$run,$$config)'
-	@status=0; for entry in $(SIGNOFF_RUNS); do \
-	  run=$${entry%%:*}; \
-	  echo "==== signoff ($$run), $$(( ($$(tail -1 build/signoff/$$run.time) - $$(head -1 build/signoff/$$run.time)) / 60 )) min"; \
-	  tail -n 45 build/signoff/$$run.log; \
-	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
-	done; exit $$status
+layout-repair:
+	$(MAKE) --no-print-directory -j1 VARIANT=1g25r gds grade-design
 
 signoff:
-	$(MAKE) --no-print-directory VARIANT=base eco-source power-source irq-source
-	$(MAKE) --no-print-directory -j2 layouts-base layouts-grades
+	$(MAKE) --no-print-directory VARIANT=base eco-source power-source irq-source repair-source
+	$(MAKE) --no-print-directory -j2 layout-narrow layout-repair
 	@status=0; \
-	for layout in base eco 1g25 1g25lp 1g25n 1g25n_eco; do \
-	  settings="VARIANT=base LAYOUT=$$layout XCHECK_SOURCE=."; \
-	  if [ $$layout = eco ]; then settings="VARIANT=base LAYOUT=eco XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
-	  if [ $$layout = 1g25 ]; then settings="VARIANT=1g25 XCHECK_SOURCE=$(ECO_SOURCE)"; fi; \
-	  if [ $$layout = 1g25lp ]; then settings="VARIANT=1g25lp XCHECK_SOURCE=$(POWER_SOURCE)"; fi; \
-	  if [ $$layout = 1g25n ]; then settings="VARIANT=1g25n XCHECK_SOURCE=$(POWER_SOURCE)"; fi; \
-	  if [ $$layout = 1g25n_eco ]; then settings="VARIANT=1g25n LAYOUT=1g25n_eco XCHECK_SOURCE=$(IRQ_SOURCE)"; fi; \
-	  checks="$(OWN_CHECKS)"; \
-	  case $$layout in 1g25n*) checks="$$checks spare-cells";; esac; \
-	  for check in $$checks; do \
-	    echo "==== $$check ($$layout)"; \
-	    if $(MAKE) --no-print-directory $$check $$settings; then echo "==== $$check ($$layout): passed"; \
-	    else echo "==== $$check ($$layout): failed"; status=1; fi; \
-	  done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check (1g25r)"; \
+	  if $(MAKE) --no-print-directory $$check VARIANT=1g25r XCHECK_SOURCE=$(REPAIR_SOURCE); then \
+	    echo "==== $$check (1g25r): passed"; \
+	  else echo "==== $$check (1g25r): failed"; status=1; fi; \
 	done; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	mkdir -p build/signoff; \
+	record="$(RECORD)"; grep -q "^$(SIGNOFF_CONFIG)," runs/signoff.csv || record=--record; \
+	start=$$(date +%s); \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_CORES) $$record --out build/signoff/1g25r \
+	  > build/signoff/1g25r.log 2>&1 || status=1; \
+	echo "==== signoff ($(SIGNOFF_CONFIG)), $$(( ($$(date +%s) - start) / 60 )) min"; \
+	tail -n 45 build/signoff/1g25r.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -563,20 +461,14 @@ signoff:
 equivalence: $(PLACED_DB)
 	$(call run_equivalence,$(PLACED_DB),$(SYNTH_DIR),$(RTL_FILES))
 
-early: $(PLACED_DB)
-	signoff run signoff/rxdf.toml --early $(PLACED_DEF) --out build/signoff/early
+EARLY_CONFIG := $(if $(filter 1g25r,$(VARIANT)),rxdf_1g25r,rxdf)
 
-# Release 3.1 keeps release 3.0's placement, so its check reads the ECO
-# layout with the spares that the ECO used.
-ifeq ($(LAYOUT),1g25n_eco)
-check-floorplan: $(LAYOUT_DEF)
-	$(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(LAYOUT_DB) CHECK_CONFIG=flow/config.mk \
-	  CHECK_VARIANT=$(VARIANT) CHECK_USED_SPARES=$(LAYOUT_RESULTS)/eco_spares.txt)
-else
+early: $(PLACED_DB)
+	signoff run signoff/$(EARLY_CONFIG).toml --early $(PLACED_DEF) --out build/signoff/early
+
 check-floorplan: $(PLACED_DB)
 	$(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(PLACED_DB) CHECK_CONFIG=flow/config.mk \
 	  CHECK_VARIANT=$(VARIANT))
-endif
 
 # The case holds a layout that breaks the targets; the check must fail on it.
 check-floorplan-bad:
@@ -591,13 +483,6 @@ check-floorplan-bad:
 	grep -E "^FAIL (outline|spare)" $(FLOW_BUILD)/floorplan_bad_narrow.log || \
 	  { echo "check_floorplan failed the bad case, but not on release 3.0's outline and spares"; exit 1; }; \
 	echo "check_floorplan failed the bad case against release 3.0's outline and spares, as it must"
-ifeq ($(LAYOUT),1g25n_eco)
-	@if $(call run_layout_script,scripts/check_floorplan.tcl,CHECK_DESIGN=$(LAYOUT_DB) CHECK_CONFIG=flow/config.mk \
-	  CHECK_VARIANT=$(VARIANT) CHECK_USED_SPARES=tests/cases/spare_bad/used_spares.txt) > $(FLOW_BUILD)/floorplan_bad_eco.log 2>&1; then \
-	  echo "check_floorplan passed a spare listed as used that is still tied"; exit 1; fi; \
-	grep -E "^FAIL spare cells" $(FLOW_BUILD)/floorplan_bad_eco.log; \
-	echo "check_floorplan failed on a spare listed as used that is still tied, as it must"
-endif
 
 ci-flow: $(PLACED_DB)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_ci_checks \
@@ -672,7 +557,7 @@ census-bad:
 # FF from the same activity, and each gated register file clock against its
 # enable. The bad cases cut the activity short, spoil a line of the table and
 # run one register file clock ungated; the last needs a run of release 2.1.
-POWER_RUN    ?= build/signoff/1g25
+POWER_RUN    ?= build/signoff/1g25r
 POWER_LEFS   := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 power_libs    = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

@@ -56,7 +56,7 @@ export FROZEN_CORE_AREA     = 2.160 2.160 288.900 70.470
 endif
 # Release 3.0 keeps release 1.0's height and margin in a die of at most
 # 18,000 um2: 4,500 sites of core width.
-ifneq ($(filter 1g25n 1g25n_eco,$(FLOW_VARIANT)),)
+ifneq ($(filter 1g25n 1g25n_eco 1g25r,$(FLOW_VARIANT)),)
 export FROZEN_DIE_AREA      = 0 0 247.320 72.765
 export FROZEN_CORE_AREA     = 2.160 2.160 245.160 70.470
 endif
@@ -69,7 +69,7 @@ export MACRO_MIN_CHANNEL    = 14.0
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
 
 # Spare cells of release 3.0, fixed before global placement
-ifneq ($(filter 1g25n 1g25n_eco,$(FLOW_VARIANT)),)
+ifneq ($(filter 1g25n 1g25n_eco 1g25r,$(FLOW_VARIANT)),)
 export MACRO_MIN_CHANNEL    = 12.0
 export POST_PDN_TCL         = $(DESIGN_DIR)/spare_cells.tcl
 export SPARE_PITCH_X        = 24.0
@@ -89,7 +89,7 @@ endif
 export PLACE_DENSITY         = 0.60
 # Release 3.0's west zone and the band above its macro row stand at about
 # 71% of their area.
-ifneq ($(filter 1g25n 1g25n_eco,$(FLOW_VARIANT)),)
+ifneq ($(filter 1g25n 1g25n_eco 1g25r,$(FLOW_VARIANT)),)
 export PLACE_DENSITY         = 0.80
 endif
 export DONT_BUFFER_PORTS     = 1
@@ -118,7 +118,7 @@ export CLOCK_SINK_ARGS        =
 # 25% below that of the same SLVT cells, and drives the register clusters
 # with smaller cells. A cluster of 24 registers loads a leaf with about 20 fF,
 # for which the x12 and x16 buffers of the other releases are oversized.
-ifneq ($(filter 1g25lp 1g25n 1g25n_eco,$(FLOW_VARIANT)),)
+ifneq ($(filter 1g25lp 1g25n 1g25n_eco 1g25r,$(FLOW_VARIANT)),)
 export CLOCK_TREE_BUFFERS     = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
 export CLOCK_SINK_ARGS        = -sink_clustering_buffer {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -126,7 +126,7 @@ endif
 # The port buffers give the inputs about 30 ps of their hold at FF, since the
 # budgets allow the neighbours no hold time of their own.
 export PORT_BUFFER            = HB4xp67_ASAP7_75t_L
-ifneq ($(filter 1g25n 1g25n_eco,$(FLOW_VARIANT)),)
+ifneq ($(filter 1g25n 1g25n_eco 1g25r,$(FLOW_VARIANT)),)
 export PORT_BUFFER_OUTPUTS    = BUFx2_ASAP7_75t_L
 endif
 export EXTRACTION_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -145,7 +145,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_ADJUSTMENT    = 0.25
 # Over release 3.0's macro row M6 is the only horizontal layer, and it holds
 # no cell pin there or anywhere else, so the global route keeps more of it.
-ifneq ($(filter 1g25n 1g25n_eco,$(FLOW_VARIANT)),)
+ifneq ($(filter 1g25n 1g25n_eco 1g25r,$(FLOW_VARIANT)),)
 export M6_ROUTING_ADJUSTMENT = 0.10
 endif
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route_prepare.tcl

@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
   }
 }
 # Release 3.0 has its own outline and starting utilization, spares in.
-set narrow [expr { [info exists ::env(CHECK_VARIANT)] && $::env(CHECK_VARIANT) == "1g25n" }]
+set narrow [expr { [info exists ::env(CHECK_VARIANT)] && $::env(CHECK_VARIANT) in {1g25n 1g25r} }]
 set spare_area 0.0
 foreach inst [$block getInsts] {
   if { [string match spare_* [plain_name $inst]] } {
