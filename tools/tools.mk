@@ -12,7 +12,7 @@ POPPY    := poppy
 OPENROAD := openroad
 # Threads are pinned, so that a run repeats exactly. The layouts may build
 # side by side: base takes 8 of the 15 cores and the two grades 6 each.
-ifneq ($(filter 1g25 1g25lp 1g25n,$(VARIANT)),)
+ifneq ($(filter 1g25 1g25lp 1g25n 1g25r,$(VARIANT)),)
 THREADS  := 6
 else
 THREADS  := 8
