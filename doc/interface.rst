@@ -475,9 +475,21 @@ The registers are listed below.
 Counters are 32 bits wide and wrap, and a reset of their domain clears them. The dsp counters are read from clk_dsp
 registers directly, because the two clocks are synchronous. The otn counters
 and status bits reach the register file as a held word with a synchronized
-toggle, and a change on the otn side shows within 40 clk_cfg cycles.
+toggle, and a change on the otn side shows within 40 clk_cfg cycles, counted
+from the end of a cfg reset if one comes between. From release 3.2 on, a
+reset of either domain alone leaves the toggle and the held word as they
+stand, and the transfer in flight completes. Both start again from 0 only
+while the two domains are in reset together. In release 3.1 and earlier an
+otn reset clears the toggle even while a word is in flight, and otn sticky
+bits can then be lost after the reset (section 8.4).
 BUFFER_LEVEL is the write side's count of words written and not yet known to
 be read.
+
+LAST_DESC0 and LAST_DESC1 are loaded by the event that FRAMES_IN counts, so
+they show the frame that FRAMES_IN counted last, also when a flush then
+drops it. In release 3.1 and earlier they skip a frame whose descriptor is
+taken up in the clk_dsp cycle before the dsp side begins a flush, although
+FRAMES_IN and FRAMES_DROPPED count it.
 
 8.3 Counting and clearing
 -------------------------
@@ -523,6 +535,14 @@ Release 3.0 and earlier have no IRQ_OUT_ENABLE and behave as if it were 1.
 The dsp bits are held in clk_dsp and cleared by a dsp reset. The otn bits are
 held in clk_cfg, set when the otn count received changes other than by CLEAR,
 and cleared by a cfg reset.
+
+An otn event counted in the 40 clk_cfg cycles before an otn reset, or during
+it, may set no bit, because the reset clears the count before it crosses. So
+may an otn event counted while the cfg domain is in reset. From release 3.2
+on, every other otn event sets its bit within 40 clk_cfg cycles, or within 40
+cycles of the end of a cfg reset. In release 3.1 and earlier an otn reset that
+comes while a status word is in flight can leave the transfer out of step, and
+then events counted after the reset can set no bit until a later reset.
 
 irq comes from a clk_cfg register, so it follows IRQ_STATUS, IRQ_ENABLE and
 IRQ_OUT_ENABLE one clk_cfg edge later. A CTRL write takes effect at the

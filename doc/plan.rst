@@ -233,6 +233,9 @@ clock group.
 +-------------------------------+--------------------+--------------------+---------------------------+
 | status and counter word       | clk_otn            | clk_cfg            | held data, toggle         |
 +-------------------------------+--------------------+--------------------+---------------------------+
+| status loop stop and run,     | clk_cfg            | clk_otn            | three-stage synchronizer  |
+| release 3.2                   |                    |                    |                           |
++-------------------------------+--------------------+--------------------+---------------------------+
 | dsp counters, sticky bits     | clk_dsp            | clk_cfg            | synchronous, timed        |
 +-------------------------------+--------------------+--------------------+---------------------------+
 | CTRL, clear and W1C strobes   | clk_cfg            | clk_dsp            | synchronous, toggle-      |
@@ -1195,3 +1198,63 @@ read-back term and the irq gate. The register is a spare flop already on
 clk_cfg's leaf, so the clock trees are release 3.0's, and it joins scan
 chain 0 on metal. 17 nets are rerouted and no cell is added, moved or
 resized. The ECO leaves 748 spares for the next change.
+
+17. Release 3.2
+===============
+
+Release 3.2 is release 3.1's function with two faults of the RTL mended, laid
+out again in release 3.0's die with release 3.0's flow settings, ports and
+pins, and held to release 3.1's limits. Its sources are release 3.1's with
+the patch of repair/ on top. The layout keeps release 3.0's 870 spare cells,
+all unused.
+
+17.1 Status loop
+----------------
+
+The otn side sends the status word whenever the synchronized acknowledge
+equals its toggle, and the cfg side captures the word on each change of the
+synchronized toggle. In release 3.1 and earlier the otn reset cleared the
+toggle and reloaded the word, but the cfg side's detector was not reset, so a
+reset that came while a word was in flight put a second change into the
+loop. From then on the otn side took late acknowledges for new ones and
+reloaded the word while it was being captured.
+
+A reset of one domain alone now leaves the loop as it stands. The toggle and
+the held word change only on a send, and no word is sent while the otn side
+is in reset, so a word in flight completes. The loop starts from 0 only
+while both domains are in reset: the otn side restarts it while its own
+reset and status_stop, the cfg reset delayed one clk_cfg edge, are both
+seen. A restart may itself add a change to the loop, so after a cfg reset
+the cfg side keeps status_run low for 16 clk_cfg cycles, the otn side sends
+nothing until it sees status_run, and the cfg side sets no sticky bit from a
+word captured before. The bound follows from the clock ratio of the
+interface's section 3.1, under which a clk_otn period is at most 1/1.2 of a
+clk_cfg period:
+
+- a restart comes within 1 clk_cfg and 4 clk_otn cycles of the end of the
+  cfg reset, at most 4.3 clk_cfg cycles;
+- its change reaches status_seen_q within 5 clk_cfg cycles, and the
+  acknowledge returns within 4 clk_otn cycles, at most 8.3 clk_cfg cycles
+  after the restart;
+- status_run rises 16 clk_cfg cycles after the end of the reset, at least
+  11.7 after the restart, and takes at least 2 clk_otn cycles more to be
+  seen.
+
+The other toggle crossings have no such fault. The configuration word has no
+acknowledge: both sides send or load it again at the end of their reset, and
+each load takes the held bit after its toggle has passed the synchronizer.
+The clear request is forced low by a cfg reset, and its acknowledge can still
+rise after the reset. It does so within 3.3 clk_cfg cycles of the end of a
+reset of at least four cycles, before the three-cycle write hold after the
+reset lets the next CLEAR in, and the request does not rise again while the
+acknowledge is high.
+
+17.2 Last descriptor
+--------------------
+
+LAST_DESC0 and LAST_DESC1 are loaded by the event that FRAMES_IN counts. In
+release 3.1 and earlier they were loaded by the queue write, which a flush
+that begins in the next cycle cancels, so the frame was counted in FRAMES_IN
+and FRAMES_DROPPED but not shown. The queue write keeps its cancel. The
+other users of the frame load, FRAMES_IN and the count of open frames from
+which FRAMES_DROPPED is taken, already took it whole.
