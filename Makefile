@@ -87,9 +87,11 @@ all: groute
 # A stage reruns when the hash of its inputs changes, whatever their dates.
 # Each key holds the names and hashes of the stage's inputs and the key of
 # the stage before.
+# The new key is written under the shell's process number, since the two
+# layouts of make signoff update the shared source keys side by side.
 update_key = mkdir -p $(dir $(1)) && \
-	{ for file in $(2); do echo "$$file"; sha256sum < "$$file"; done; } | sha256sum > $(1).new && \
-	{ cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
+	{ for file in $(2); do echo "$$file"; sha256sum < "$$file"; done; } | sha256sum > $(1).new.$$$$ && \
+	{ cmp -s $(1).new.$$$$ $(1) && rm -f $(1).new.$$$$ || mv $(1).new.$$$$ $(1); }
 
 $(FLOW_BUILD)/synth.key: $(SOURCE_KEY) FORCE
 	@$(call update_key,$@,$(RTL_FILES) $(FLOW_SDC) $(OFFSETS_SDC) tools/synth.tcl tools/tools.mk)
