@@ -102,14 +102,16 @@ that the testbench covers.
 3.2 Resets
 ----------
 
-Each reset pin is sampled by a three-stage synchronizer in its own domain.
-The domain's logic enters and leaves reset three rising edges after the pin
-changes. The handshake registers of the domain's ports (s_axis_tready,
-s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid,
-col_valid, col_avail, col_sof, col_eof) are cleared one edge earlier and leave
-reset with the logic. No port accepts or delivers a transfer while the logic
-behind it is in reset. A reset must be held low for at least four cycles of
-its clock. In test mode (test_mode = 1) the internal resets are held released.
+Each reset pin is sampled by a three-stage synchronizer in its own domain. The
+handshake registers of the domain's ports (s_axis_tready, s_axil_awready,
+s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, col_valid,
+col_avail, col_sof, col_eof) are 0 from the third rising edge after the pin
+falls, and the domain's other registers take their reset values at the fourth.
+After the pin rises, inputs sampled from the third rising edge on are acted on
+(a col_req sampled then is counted), and the handshake outputs can be 1 from
+the fourth. No port accepts or delivers a transfer while the logic behind it
+is in reset. A reset must be held low for at least four cycles of its clock.
+In test mode (test_mode = 1) the internal resets are held released.
 
 The table below gives what a reset of one domain alone does.
 
@@ -125,8 +127,10 @@ The table below gives what a reset of one domain alone does.
 | rst_otn_n | col_valid, col_sof, col_eof, col_avail and col_otucn are 0 during    |
 |           | reset. A column frame in progress ends without col_eof: the framer   |
 |           | shares this reset and discards its partial frame. The buffer and     |
-|           | queue are flushed (section 7), and the dsp side discards every frame |
-|           | whose descriptor it accepted before the flush ends.                  |
+|           | queue are flushed (section 7). The dsp side discards the frames that |
+|           | it started before it saw the flush begin. A descriptor beat waiting  |
+|           | in the input slice then, or arriving during the flush, is held and   |
+|           | starts its frame after the flush.                                    |
 +-----------+----------------------------------------------------------------------+
 | rst_cfg_n | AXI4-Lite accepts nothing during reset. CTRL and IRQ_ENABLE return   |
 |           | to their reset values, which take effect on the dsp side at once and |
@@ -258,9 +262,16 @@ except while:
 - the dsp domain is in reset.
 
 A beat that has to wait has completed its handshake and is held in the input
-slice, with s_axis_tready at 0, until it can be taken up. With RX_ENABLE at 0
-the input stops at the next frame boundary; a descriptor beat that arrives in
-the cycle in which the previous frame ends may still be taken and held.
+slice, with s_axis_tready at 0, until it can be taken up.
+
+With RX_ENABLE at 0 the input stops at the next frame boundary. Up to two
+beats after the boundary are still taken: a descriptor beat is held, body
+words before it are discarded, and a beat after it waits in the input slice.
+RX_ENABLE is sampled when a descriptor beat is taken up, at the earliest one
+cycle after its handshake. The boundary is the end of the word that holds the
+frame's last information bit (the extra words of a late tlast wait), or,
+while the words after an out-of-range descriptor or of a dropped frame are
+discarded, the next descriptor beat.
 
 No word is lost or repeated at a rate change. A rate change takes effect with
 the descriptor beat of the next frame.
@@ -279,9 +290,11 @@ counted (section 8.3) and sets its interrupt bit.
 |                             | DESC_ERRORS counts it.                                    |
 +-----------------------------+-----------------------------------------------------------+
 | Early tlast (tlast before   | The frame is completed with zero information bits to its  |
-| the frame's last            | 239n words. s_axis_tready is 0 while the pad words are    |
-| information bit, also on    | made, one per cycle. FRAMES_PADDED counts it.             |
-| the descriptor beat)        |                                                           |
+| the frame's last            | 239n words. The pad words are made one per cycle from the |
+| information bit, also on    | (K + 4)th cycle after the cycle in which the frame is     |
+| the descriptor beat)        | cut, while the headroom rule of section 4.2 allows.       |
+|                             | Meanwhile the input takes at most one beat, which waits   |
+|                             | in the input slice. FRAMES_PADDED counts the frame.       |
 +-----------------------------+-----------------------------------------------------------+
 | Late tlast (no tlast on the | The rest of that word and the body words after it, up to  |
 | word holding the last       | and including tlast, are discarded. A descriptor beat     |
@@ -304,7 +317,9 @@ counted (section 8.3) and sets its interrupt bit.
 
 A descriptor beat is expected after reset, after a flush, and after the word
 that completes a frame (with or without tlast). tlast on a word that is
-discarded has no further effect.
+discarded has no further effect. A frame is cut in the last pass of the word
+with tlast, or in the cycle in which the descriptor with tlast, or the
+repeated descriptor, is taken up.
 
 5. Elastic buffer and queue
 ===========================
@@ -348,20 +363,22 @@ repeated within a frame), and one in cycle A + 1, is ignored and counted in
 REQ_IGNORED. Requests while the otn domain is in reset are not counted. A late
 request is served when it comes: the frame waits with col_avail at 1.
 
-col_otucn shows n of the offered frame while col_avail is 1, is 0 in the
-cycles between acceptance and the first column word, and shows n of the frame
-being delivered from its first column word to its last. At every other time,
-a frame held but not offered included, it is 0.
+col_otucn shows n of the offered frame while col_avail is 1, cycle A + 1
+included, is 0 from cycle A + 2 to the first column word, and shows n of the
+frame being delivered from its first column word to its last. At every other
+time, a frame held but not offered included, it is 0.
 
 6.3 Delivery
 ------------
 
-A frame is 239n column words. col_sof is 1 with the first and col_eof with
-the last. col_valid may fall within a frame only while the buffer holds less
-than the next group of the frame (n words), allowing about six cycles for the
-write pointer to cross and the words to be read. The frame's words are delivered one per cycle whenever the decoder
-supplies at least 512 Gb/s of information, so an OTUC4 frame takes 956 cycles
-from its first to its last column word. Between frames col_valid is 0.
+A frame is 239n column words. col_sof is 1 with the first and col_eof with the
+last. col_valid falls within a frame only between groups: the n column words
+of a group are given in consecutive cycles. It falls there only while the
+buffer holds less than the next group of the frame (n words), allowing about
+six cycles for the write pointer to cross and the words to be read. The
+frame's words are delivered one per cycle whenever the decoder supplies at
+least 512 Gb/s of information, so an OTUC4 frame takes 956 cycles from its
+first to its last column word. Between frames col_valid is 0.
 
 6.4 Frames cut by a dsp reset
 -----------------------------
@@ -399,9 +416,14 @@ A side never moves more than one phase ahead of the other. A reset that comes
 during a flush starts it again. A flush takes at most 64 cycles of the slower
 clock after the reset ends. While it lasts the dsp side accepts body words only
 to discard them, and holds descriptor beats; STATUS shows it. After it, the
-first accepted descriptor starts a frame at address 0. Frames whose descriptor
-was accepted before the flush ended are discarded to their end and counted in
-FRAMES_DROPPED.
+first accepted descriptor starts a frame at address 0.
+
+Frames that the dsp side started before it saw the flush begin are
+discarded, each up to the next descriptor beat, tlast included. After
+rst_otn_n falls, the dsp side sees the flush begin at the fourth or fifth
+clk_dsp rising edge after the fourth clk_otn rising edge. A descriptor beat
+that waits in the input slice when the flush begins, or arrives during it,
+is held and starts its frame after the flush.
 
 8. Registers
 ============
@@ -483,13 +505,22 @@ while the two domains are in reset together. In release 3.1 and earlier an
 otn reset clears the toggle even while a word is in flight, and otn sticky
 bits can then be lost after the reset (section 8.4).
 BUFFER_LEVEL is the write side's count of words written and not yet known to
-be read.
+be read. COL_ACTIVE is 1 from the acceptance of a request until the last
+column word of its frame. STATUS bits 3 to 1 are free while the otn domain is
+in reset. CLEAR reads 0 with OKAY.
+
+FRAMES_DROPPED counts the frames whose last word had not reached the buffer
+when the flush began. Frames wholly written and then discarded from the
+buffer are not counted. WORDS_DISCARDED counts the body words discarded where
+a descriptor beat is expected, after reset and during a flush included, and
+the extra words after a late tlast. The words after an out-of-range
+descriptor and those of a frame dropped by a flush are not counted.
 
 LAST_DESC0 and LAST_DESC1 are loaded by the event that FRAMES_IN counts, so
-they show the frame that FRAMES_IN counted last, also when a flush then
-drops it. In release 3.1 and earlier they skip a frame whose descriptor is
-taken up in the clk_dsp cycle before the dsp side begins a flush, although
-FRAMES_IN and FRAMES_DROPPED count it.
+they show the frame that FRAMES_IN counted last, also when a flush then drops
+it. A dsp reset clears them to 0. In release 3.1 and earlier they skip a frame
+whose descriptor is taken up in the clk_dsp cycle before the dsp side begins a
+flush, although FRAMES_IN and FRAMES_DROPPED count it.
 
 8.3 Counting and clearing
 -------------------------
@@ -533,8 +564,8 @@ Release 3.0 and earlier have no IRQ_OUT_ENABLE and behave as if it were 1.
 +-----+-----------------+-------------------------+--------+
 
 The dsp bits are held in clk_dsp and cleared by a dsp reset. The otn bits are
-held in clk_cfg, set when the otn count received changes other than by CLEAR,
-and cleared by a cfg reset.
+held in clk_cfg, set when an event moves the otn count received, and cleared
+by a cfg reset. A CLEAR or an otn reset sets none.
 
 An otn event counted in the 40 clk_cfg cycles before an otn reset, or during
 it, may set no bit, because the reset clears the count before it crosses. So
