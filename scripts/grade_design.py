@@ -27,12 +27,10 @@ for clock in design["clocks"]:
         clock["period_ns"] = periods[clock["port"]]
         clock["target_ns"] = periods[clock["port"]]
 
-# A run that sets both periods names its own pair and is kept as it is.
 runs = []
 for run in design["bench"]["plusargs"]:
     words = run.split()
-    pair = any(word.startswith("+dsp_ns=") for word in words)
-    if not pair and any(word.startswith(SLOW_OTN_RUN) for word in words):
+    if any(word.startswith(SLOW_OTN_RUN) for word in words):
         words = [word for word in words if not word.startswith(SLOW_OTN_RUN)]
         words.append(f"{SLOW_OTN_RUN}{SLOW_OTN_PERIOD}")
     if not any(word.startswith("+dsp_ns=") for word in words):
