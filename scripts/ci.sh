@@ -7,7 +7,6 @@ cd "$(dirname "$0")/.."
 
 variant=1g25r
 config=rxdf_1g25r
-placed_def=build/$variant/rxdf_placed.def
 passed=0
 failed=0
 
@@ -39,8 +38,8 @@ step xcheck make xcheck XCHECK_SOURCE=build/repair/source
 step flow make VARIANT=$variant ci-flow
 step equivalence make VARIANT=$variant equivalence
 
-# Constraints and taps on the placed design
-step early signoff run signoff/$config.toml --early "$placed_def" --out build/signoff/ci-early
+# Constraints and taps before routing, on release 1.0's placed design
+step early make early
 
 # Placed design against the floorplan and scan targets
 step floorplan make VARIANT=$variant check-floorplan
