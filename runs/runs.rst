@@ -64,6 +64,10 @@ narrow-f               GDS           +71 ps     0      +10.3 ps    0            
 release-3.0            GDS           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
 spares-a               ECO           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
 release-3.1            GDS           +71 ps     0      +10.3 ps    0             0           8,290       sign-off
+repair-a               route         -          -      not run     not run       -           -           -
+repair-b               route         -          -      not run     not run       -           -           -
+repair-c               GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
+release-3.2            GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -137,3 +141,13 @@ ECO's incremental global route, and its area that of release 3.0, since no
 cell changed. Run release-3.1 is the clean-checkout build of all six
 releases (*Release run release-3.1*), which gave release 3.1 its first
 whole sign-off run.
+
+The repair runs built release 3.2 as the flow variant 1g25r from the
+repaired sources (*Run record: release 3.2 (repaired)*). repair-a stopped in
+the clock trim of the route stage, and repair-b was stopped by hand when
+the sources changed. repair-c was timed by a whole sign-off run on the
+bench's first form, and by sign-off's slack, electrical and frozen checks
+before it; its overflow is that of the final global route. Run release-3.2
+is the clean-checkout build of release 3.2 (*Release run release-3.2*),
+which rebuilt repair-c's layout byte for byte.
+
