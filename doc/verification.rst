@@ -501,3 +501,81 @@ design file. Sign-off's bench check passed 17 of 17 on commit 03a9151,
 which holds the new step, in release 3.1's release run. That run's
 mutants check had not ended when this was written, so the catch of mutant
 102 rests on the simulator runs above.
+
+8. Release 3.2
+==============
+
+Release 3.2 runs release 3.1's testbench with repair/otn_status_last_desc.patch
+applied on top (``make repair-source``), at the grade's clocks. The patch
+changes the bench in three ways.
+
+- After an otn reset the otn sticky bits are marked unknown only if an
+  event of their kind was counted in the 40 clk_cfg cycles and 4 clk_otn
+  cycles before rst_otn_n fell, or while it was low, since such an event
+  may still be in flight. Every other bit is judged exactly. The mark after
+  a cfg reset is unchanged. The model also sets bit 6 when the zero words
+  of a frame start, and when an otn reset cuts a zeroed frame.
+- otn_status_reset, 400 rounds. Each round clears bits 5 and 6, stretches
+  one low phase of clk_otn by a random 1/32 to 63/32 of a clk_dsp period,
+  pulls rst_otn_n low for 4 to 11 clk_otn cycles at a start that steps over
+  24 clk_otn cycles in sixteenths of a cycle, and then makes one event:
+  alternately an ignored request 4 to 400 clk_otn cycles after the reset,
+  or a frame cut by a dsp reset, which the column side completes with
+  zeros. 80 clk_cfg cycles later it compares REQ_IGNORED, FRAMES_ZEROED,
+  FRAMES_OUT, bits 5 and 6 and irq with the model.
+- last_desc_flush, 76 rounds at the default periods. Each round offers one
+  descriptor, with I, S, P and n new each time, from 3 clk_otn cycles
+  before rst_otn_n falls (low for 30 cycles) to 12 after, in steps of a
+  third of a clk_dsp period. It reads FRAMES_DROPPED to learn whether the
+  frame was dropped, checks that the column port agrees, and compares
+  LAST_DESC0 and LAST_DESC1 with the frame that FRAMES_IN counted last.
+
+A run may name several tests, separated by colons, so the design file keeps
+its 12 runs, which sign-off allows at most: otn_status_reset and
+last_desc_flush follow reset_otn, and otn_status_reset also follows the
+reset_ratio run with clk_otn at 0.6 times clk_dsp.
+
+Both tests were seen to fail on release 3.1's RTL under the new bench and
+to pass on the repaired RTL, in the simulator:
+
+==============================================  =====================  =======================  ============
+Run (grade's periods unless given)              Release 3.1's RTL
+Repaired RTL             Fault
+==============================================  =====================  =======================  ============
+reset_otn:otn_status_reset:last_desc_flush      1 bit lost, LAST_DESC  pass                     both
+                                                wrong 3 times
+reset_ratio:otn_status_reset, clk_otn 1.3333    6 bits lost            pass
+status
+reset_otn:... at release 1.0's periods          LAST_DESC wrong 3      pass
+LAST_DESC
+                                                times, no bit lost
+otn_status_reset alone, 1.106 / 0.692 ns        21 bits lost           pass
+status
+otn_status_reset alone, 0.8888 / 0.6173 ns      20 bits lost           pass
+status
+==============================================  =====================  =======================  ============
+
+The status fault shows only where the reset meets a word in flight, so its
+test finds it by chance: at 0.8 and 1.0 ns the reset_otn run lost 1 bit in
+400 rounds with seed 1 and none with seeds 3 to 6, while the reset_ratio
+run at 0.8 and 1.3333 ns lost 6. The two runs of the alone rows, at periods
+whose phases drift, were those of the bench's first form, which sign-off
+does not run. All 12 runs pass on the repaired sources at the grade's and at
+release 1.0's periods, and so do the bench's other 10 tests, unchanged, on
+release 3.1's RTL under the narrower mark. ``make xcheck
+XCHECK_SOURCE=build/repair/source`` found no control output unknown after
+reset, and a probe of the same run found the status toggle, its
+acknowledge, the held word and status_run known from 40 ns on.
+
+Release 3.2's sign-off run in run release-3.2 had passed 19 checks (lock to
+sdc), with none failed, and was still compiling the bench after 65 minutes
+when this was written; the bench, coverage, gate-level simulation, mutants,
+rtl, power, ir, drc, routing, goals and record checks were waiting on it, so
+sign-off's bench, coverage and mutants checks of the new bench have no
+verdict here.
+
+The tests do not cover K = 6, which is a parameter of the RTL, nor an otn
+event within the 4-cycle margin of the in-flight mark, and no run makes an
+otn reset cut a zeroed frame. FRAMES_ZEROED events come 150 clk_otn cycles
+or more after the reset, since a frame must be offered first.
+
