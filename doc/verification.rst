@@ -538,22 +538,17 @@ reset_ratio run with clk_otn at 0.6 times clk_dsp.
 Both tests were seen to fail on release 3.1's RTL under the new bench and
 to pass on the repaired RTL, in the simulator:
 
-==============================================  =====================  =======================  ============
-Run (grade's periods unless given)              Release 3.1's RTL
-Repaired RTL             Fault
-==============================================  =====================  =======================  ============
+==============================================  =====================  =======================  ==========
+Run (grade's periods unless given)              Release 3.1's RTL      Repaired RTL             Fault
+==============================================  =====================  =======================  ==========
 reset_otn:otn_status_reset:last_desc_flush      1 bit lost, LAST_DESC  pass                     both
                                                 wrong 3 times
-reset_ratio:otn_status_reset, clk_otn 1.3333    6 bits lost            pass
-status
-reset_otn:... at release 1.0's periods          LAST_DESC wrong 3      pass
-LAST_DESC
+reset_ratio:otn_status_reset, clk_otn 1.3333    6 bits lost            pass                     status
+reset_otn:... at release 1.0's periods          LAST_DESC wrong 3      pass                     LAST_DESC
                                                 times, no bit lost
-otn_status_reset alone, 1.106 / 0.692 ns        21 bits lost           pass
-status
-otn_status_reset alone, 0.8888 / 0.6173 ns      20 bits lost           pass
-status
-==============================================  =====================  =======================  ============
+otn_status_reset alone, 1.106 / 0.692 ns        21 bits lost           pass                     status
+otn_status_reset alone, 0.8888 / 0.6173 ns      20 bits lost           pass                     status
+==============================================  =====================  =======================  ==========
 
 The status fault shows only where the reset meets a word in flight, so its
 test finds it by chance: at 0.8 and 1.0 ns the reset_otn run lost 1 bit in
