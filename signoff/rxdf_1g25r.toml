@@ -5,10 +5,6 @@
 include = ["signoff/rxdf_1g25n_eco.limits.toml", "signoff/rxdf_block.toml"]
 design  = "build/1g25r/design.json"
 
-# The bench's main sequence compiles to one C++ function that took more than
-# the default hour to compile once the repair's tests were added.
-patience = 2
-
 # Build folders of the layout and of release 3.0's, others by -D
 [vars]
 flow   = "build/1g25r"
