@@ -77,6 +77,22 @@ rxdf_1g25n_eco,setup_slack_ns,0.0706
 rxdf_1g25n_eco,synth_cells,44291
 rxdf_1g25n_eco,timed_endpoints,46432
 rxdf_1g25n_eco,wire_length_um,472786
+rxdf_1g25r,bench_input_stall_cycles,0
+rxdf_1g25r,bench_otuc4_frame_cycles,956
+rxdf_1g25r,cell_area_um2,8326.52
+rxdf_1g25r,cell_power_mw,31.8126
+rxdf_1g25r,core_area_um2,16599.3
+rxdf_1g25r,die_area_um2,17996.2
+rxdf_1g25r,excepted_endpoints,616
+rxdf_1g25r,exceptions,14
+rxdf_1g25r,hold_slack_ns,0.003902
+rxdf_1g25r,max_delays_ns,0.8
+rxdf_1g25r,period_ns,0.8
+rxdf_1g25r,power_mw,66.443
+rxdf_1g25r,setup_slack_ns,0.064614
+rxdf_1g25r,synth_cells,44396
+rxdf_1g25r,timed_endpoints,46467
+rxdf_1g25r,wire_length_um,473824
 rxdf_eco,bench_input_stall_cycles,0
 rxdf_eco,bench_otuc4_frame_cycles,956
 rxdf_eco,cell_area_um2,8235.25
