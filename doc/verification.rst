@@ -531,9 +531,16 @@ changes the bench in three ways.
   LAST_DESC0 and LAST_DESC1 with the frame that FRAMES_IN counted last.
 
 A run may name several tests, separated by colons, so the design file keeps
-its 12 runs, which sign-off allows at most: otn_status_reset and
-last_desc_flush follow reset_otn, and otn_status_reset also follows the
-reset_ratio run with clk_otn at 0.6 times clk_dsp.
+its 12 runs, which sign-off allows at most. The first may be any test, and
+otn_status_reset and last_desc_flush may follow it, run in that order:
+both follow reset_otn, and otn_status_reset also follows the reset_ratio
+run with clk_otn at 0.6 times clk_dsp's frequency.
+
+The counter check runs in a process of its own, and the test that calls it
+waits until it ends. Sign-off's simulator copies each task into the main
+sequence at every call, and with the check called in place at its 49 calls
+the bench took over an hour to compile. A check started while another runs
+fails the bench.
 
 Both tests were seen to fail on release 3.1's RTL under the new bench and
 to pass on the repaired RTL, in the simulator:
@@ -562,12 +569,12 @@ XCHECK_SOURCE=build/repair/source`` found no control output unknown after
 reset, and a probe of the same run found the status toggle, its
 acknowledge, the held word and status_run known from 40 ns on.
 
-Release 3.2's sign-off run in run release-3.2 had passed 19 checks (lock to
-sdc), with none failed, and was still compiling the bench after 65 minutes
-when this was written; the bench, coverage, gate-level simulation, mutants,
-rtl, power, ir, drc, routing, goals and record checks were waiting on it, so
-sign-off's bench, coverage and mutants checks of the new bench have no
-verdict here.
+In run release-3.2b, sign-off's bench check passed all 12 runs of the
+repaired bench on the repaired RTL (17 of 17 items), coverage was 99.47% of
+lines and 99.23% of branches, and 29 of 30 mutants and 17 of 20 control
+mutants were caught (survivors 14, 90, 92 and 104, as on release 3.0). The
+bench compiled in 4 min 51 s with sign-off's command line, against over an
+hour before the counter check got its own process.
 
 The tests do not cover K = 6, which is a parameter of the RTL, nor an otn
 event within the 4-cycle margin of the in-flight mark, and no run makes an

@@ -68,6 +68,7 @@ repair-a               route         -          -      not run     not run      
 repair-b               route         -          -      not run     not run       -           -           -
 repair-c               GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
 release-3.2            GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
+release-3.2b           GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -147,7 +148,9 @@ repaired sources (*Run record: release 3.2 (repaired)*). repair-a stopped in
 the clock trim of the route stage, and repair-b was stopped by hand when
 the sources changed. repair-c was timed by a whole sign-off run on the
 bench's first form, and by sign-off's slack, electrical and frozen checks
-before it; its overflow is that of the final global route. Run release-3.2
-is the clean-checkout build of release 3.2 (*Release run release-3.2*),
-which rebuilt repair-c's layout byte for byte.
+before it; its overflow is that of the final global route. Runs
+release-3.2 and release-3.2b are clean-checkout builds of release 3.2
+(*Release run release-3.2*), which rebuilt repair-c's layout byte for byte.
+Release-3.2's sign-off stopped on the bench's compile time-out, and
+release-3.2b's gave SIGNOFF PASS.
 
