@@ -107,8 +107,8 @@ kept and the first complete layout met every sign-off check; no
 global-route congestion map or layout picture was studied before detailed
 routing, and the east-zone overflow above was found only afterwards. The
 write offsets were not trimmed further: the trim moves a branch only in
-steps of 12 ps and only beyond 9 ps. power-census was not run on release
-3.2's layout.
+steps of 12 ps and only beyond 9 ps. The power census of release 3.2's
+layout is given in *Release run release-3.2*, from run release-3.2b.
 
 The views were built and read back first in the working checkout, on
 repair-c's layout, and again in the release checkout (*Release run

@@ -73,6 +73,14 @@ as it must. The LEF equals release 3.0's in name, size, 1,185 pin names,
 pin shapes and order, and a LEF with a moved pin fails. The clk_cfg window
 is 56.5 ps early to 80.1 ps late at SS and 24.8 to 31.3 ps at FF.
 
+``make power-census power-census-bad VARIANT=1g25r
+POWER_RUN=build/signoff/release`` then read the --release run's files at
+commit d328d93. It gave 66.443 mW at TT, equal to sign-off's, 61.412 mW at
+SS and 76.074 mW at FF, with 99.19% of the pins annotated, and 0.658 mW of
+standard-cell leakage at SS and 100 C (the macros' 1.289 mW comes from
+their typical Liberty). The 870 spare cells take 0.165 mW. Its three bad
+inputs failed, as they must.
+
 2. Run release-3.2
 ==================
 
@@ -116,6 +124,6 @@ before. A copy that starts two counter checks at once fails. Commit
 3. Not run
 ==========
 
-power-census was not run on release 3.2. The earlier releases were not
-rebuilt; their sign-off stands from run release-3.1 at commit a674abd, and
-their build and ECO stages run at commit 011dad6.
+The earlier releases were not rebuilt. Their sign-off stands from run
+release-3.1 at commit a674abd, and their build and ECO stages run at
+commit 011dad6.
