@@ -240,7 +240,7 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/source.key
 POWER_PATCHES := $(sort $(wildcard power/*.patch))
 
 $(POWER_BUILD)/source.key: $(ECO_BUILD)/design.json FORCE
-	@$(call update_key,$@,$< $(POWER_PATCHES))
+	@$(call update_key,$@,$(ECO_BUILD)/source.key $(POWER_PATCHES))
 
 power-source: $(POWER_BUILD)/design.json
 
