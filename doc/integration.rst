@@ -231,9 +231,10 @@ measured in mode func only.
 Each domain has its own active-low reset pin, which is asynchronous to every
 clock and is sampled by a three-stage synchronizer in its domain. A reset
 must be held low for at least four cycles of its clock, and any domain may be
-reset alone. The constraints bound each reset pin to its first synchronizer
-stage by one clk_dsp period and give it no budget, so the top needs no timing
-relation between a reset and a clock. What each reset does is given in *RXDF
+reset alone. At power-up the three resets must overlap as section 2.6 gives.
+The constraints bound each reset pin to its first synchronizer stage by one
+clk_dsp period and give it no budget, so the top needs no timing relation
+between a reset and a clock. What each reset does is given in *RXDF
 interface and behaviour*, section 3.2. The framer is expected to share the
 otn reset, because a column frame in progress ends without col_eof when
 rst_otn_n is asserted.
@@ -245,8 +246,9 @@ From release 1.1 on, CTRL.COL_ENABLE resets to 0, so the block offers the
 framer no frame until software enables the column port. The slice is
 brought up in this order:
 
-1. Start clk_dsp, clk_cfg and clk_otn, and hold all three reset pins low for
-   at least four cycles of each clock.
+1. Start clk_dsp, clk_cfg and clk_otn, and hold all three reset pins low
+   together for at least six clk_cfg cycles (*RXDF interface and
+   behaviour*, section 3.2).
 2. Release the resets, in any order.
 3. Configure the framer and the rest of the slice. RX_ENABLE is 1 from
    reset, so frames from the decoder are accepted and held in the buffer

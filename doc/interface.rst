@@ -113,6 +113,16 @@ the fourth. No port accepts or delivers a transfer while the logic behind it
 is in reset. A reset must be held low for at least four cycles of its clock.
 In test mode (test_mode = 1) the internal resets are held released.
 
+At power-up all three pins must in addition be low together for at least six
+clk_cfg cycles, which at the clock ratios of section 3.1 is also four cycles
+of each clock. From release 3.2 on, the status transfer from clk_otn to
+clk_cfg (section 8.4) gets its first state only while the otn side sees its
+own reset and the cfg side's at the same time, and a reset of one domain
+alone leaves the transfer as it stands. After a shorter overlap the transfer
+starts from the power-up values of its registers, which a four-state
+simulation shows as unknown IRQ_STATUS bits 5 and 6 and an unknown irq.
+Release 3.1 and earlier clear the transfer with the otn reset alone.
+
 The table below gives what a reset of one domain alone does.
 
 +-----------+----------------------------------------------------------------------+

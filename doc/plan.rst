@@ -1240,6 +1240,21 @@ clk_cfg period:
   11.7 after the restart, and takes at least 2 clk_otn cycles more to be
   seen.
 
+The toggle and the held word have no reset, so the loop gets its first state
+only from a restart, and the power-up reset must give one. status_stop rises
+at the fourth clk_cfg edge after rst_cfg_n falls, at most four clk_cfg cycles
+after the pin. It and rst_otn_n then pass three clk_otn stages each, so a
+restart needs rst_otn_n still low at the first clk_otn edge that samples
+status_stop high, which comes up to one clk_otn cycle later. The reset pins'
+paths to their first stages and status_stop's path to its synchronizer are
+bounded by one clk_dsp period each, and the two synchronizers of a domain
+differ by at most its 80 ps skew. All three pins must therefore be low
+together for more than 4 T_cfg + T_otn + T_cfg + 160 ps. With T_otn at most
+T_cfg / 1.2, six clk_cfg cycles leave T_cfg / 6 - 160 ps, which is 107 ps at
+a clk_cfg period of 1600 ps and more at longer periods. Five cycles would
+leave T_cfg / 6 less the real path delays, which the constraints do not
+bound that tightly. The interface states the six cycles in its section 3.2.
+
 The other toggle crossings have no such fault. The configuration word has no
 acknowledge: both sides send or load it again at the end of their reset, and
 each load takes the held bit after its toggle has passed the synchronizer.

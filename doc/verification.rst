@@ -564,10 +564,20 @@ run at 0.8 and 1.3333 ns lost 6. The two runs of the alone rows, at periods
 whose phases drift, were those of the bench's first form, which sign-off
 does not run. All 12 runs pass on the repaired sources at the grade's and at
 release 1.0's periods, and so do the bench's other 10 tests, unchanged, on
-release 3.1's RTL under the narrower mark. ``make xcheck
+release 3.1's RTL under the narrower mark.
+
+The repair patch also gives the four-state bench a power-up reset at the
+shortest overlap that *RXDF interface and behaviour*, section 3.2, allows.
+All three pins fall together 122 ps after a clk_cfg edge and rise together
+six clk_cfg cycles later, and clk_otn is phased so that its next edge comes
+256 ps after status_stop rises. Every control output must be known from the
+fourth edge of its clock after the pins fall. The bench then makes one
+request with col_avail at 0, and REQ_IGNORED must read 1, IRQ_STATUS 0x20
+and irq 1, which shows the first status word crossing. ``make xcheck
 XCHECK_SOURCE=build/repair/source`` found no control output unknown after
-reset, and a probe of the same run found the status toggle, its
-acknowledge, the held word and status_run known from 40 ns on.
+reset, and a probe of the same run saw the restart clear the status toggle
+at 14.8 ns, before the pins rose at 15.218 ns. With the pins unknown the
+check fails.
 
 In run release-3.2b, sign-off's bench check passed all 12 runs of the
 repaired bench on the repaired RTL (17 of 17 items), coverage was 99.47% of
