@@ -94,8 +94,8 @@ with the Manhattan distance from the farthest driver or load, from release
 | spare_c19_flop0   | SDFHx1   | IRQ_OUT_ENABLE, QN = enable_n             | D next, SI _10895_,          | 2.9 um |
 |                   |          |                                           | SE scan_en_l0_345_net        |        |
 +-------------------+----------+-------------------------------------------+------------------------------+--------+
-| spare_c19_mux0    | AO22x1   | hold_n = write & ~data2 | ~write & enable_n | _13269_, _00407_, _13270_,   | 21 um  |
-|                   |          |                                           | enable_n                     |        |
+| spare_c19_mux0    | AO22x1   | hold_n = write & ~data2, or ~write &      | _13269_, _00407_, _13270_,   | 21 um  |
+|                   |          | enable_n                                  | enable_n                     |        |
 +-------------------+----------+-------------------------------------------+------------------------------+--------+
 | spare_c19_nand2   | NAND2x1  | next = ~(reset_n & hold_n), 1 in reset    | _13193_, hold_n              | 21 um  |
 +-------------------+----------+-------------------------------------------+------------------------------+--------+

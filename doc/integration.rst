@@ -1136,7 +1136,7 @@ place in the layout, and a tester reads its value there.
 Chains       Clock    Length  Data at scan_out
 ===========  =======  ======  ================
 0            clk_cfg  199     inverted
-1 to 15      as release 3.0
+1 to 15      as 3.0   as 3.0  as release 3.0
 ===========  =======  ======  ================
 
 9.3 Spare cells left
