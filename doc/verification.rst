@@ -577,7 +577,10 @@ and irq 1, which shows the first status word crossing. ``make xcheck
 XCHECK_SOURCE=build/repair/source`` found no control output unknown after
 reset, and a probe of the same run saw the restart clear the status toggle
 at 14.8 ns, before the pins rose at 15.218 ns. With the pins unknown the
-check fails.
+check fails. The check runs on RTL. On release 3.2's netlist the same bench
+leaves the column port's and the decoder stream's handshakes unknown after
+reset, because the flush sequencer reads unreset synchronizers once, where
+either value gives the same result (*Run record: power-up reset overlap*).
 
 In run release-3.2b, sign-off's bench check passed all 12 runs of the
 repaired bench on the repaired RTL (17 of 17 items), coverage was 99.47% of

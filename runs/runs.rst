@@ -69,6 +69,7 @@ repair-b               route         -          -      not run     not run      
 repair-c               GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
 release-3.2            GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
 release-3.2b           GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
+release-3.2c           GDS           +65 ps     0      +3.9 ps     0             2 tracks    8,327       sign-off
 =====================  ============  =========  =====  ==========  ============  ==========  ==========  ========
 
 Run (a) of the first placement stopped in the scan step and gave no figures.
@@ -153,4 +154,10 @@ release-3.2 and release-3.2b are clean-checkout builds of release 3.2
 (*Release run release-3.2*), which rebuilt repair-c's layout byte for byte.
 Release-3.2's sign-off stopped on the bench's compile time-out, and
 release-3.2b's gave SIGNOFF PASS.
+
+Runs reset-4 and reset-6 are four-state simulations of the power-up reset,
+not layout runs, and are given in *Run record: power-up reset overlap*.
+They set the power-up overlap at six clk_cfg cycles, and no layout changed.
+Run release-3.2c is the clean-checkout build after that change, which
+rebuilt repair-c's layout byte for byte and gave SIGNOFF PASS.
 
